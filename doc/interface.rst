@@ -154,10 +154,12 @@ in the same cycle                               that error is not counted
 LINK_ERR write in the cycle the count reaches   the write wins: the link is not masked
 the threshold
 THRESHOLD write below a link's current count    that link is masked at its next error frame
-DELAY write during traffic                      the new delay is used from the next display;
-                                                crossings whose byte is not in the unpacking
-                                                buffer show no data, for at most eight
-                                                crossings; no crossing is shown twice as valid
+DELAY write during traffic                      the new delay is used from the next display.
+                                                A cut by k crossings skips k crossings. A raise
+                                                by k shows the last k crossings again. Any
+                                                crossing whose byte is not in the unpacking
+                                                buffer shows no data, for at most eight
+                                                crossings after the write
 MASK write                                      used from the next map load
 calibration start while one runs                ignored
 ``cal_start`` and ``CAL_GO`` in the same cycle  one calibration

@@ -9,9 +9,9 @@ presents the aligned 768-bit chip map to the trigger logic once per crossing.
 It is built in IHP SG13G2 as four identical hardened link partitions and a
 top level, at a core clock of 136 MHz.
 
-The ports and registers are specified in the interface specification
-(doc/interface.rst). The floorplan, clock tree, power grid and timing budgets
-are derived in the implementation plan (doc/floorplan.rst).
+The ports and registers are specified in the Sesheke-LAF interface. The
+floorplan, clock tree and power grid are derived in the Sesheke-LAF
+implementation plan, and the port budgets in Sesheke-LAF timing budgets.
 
 Rates and sizes
 ---------------
@@ -154,16 +154,20 @@ The aligner shifts the tracker's bits into a register and counts them modulo
 the bit count modulo 8 after that bit.
 
 Hunt
-  After reset, after loss of lock and after a failed hunt, all eight offsets
-  are candidates. Each window whose marker is not 1 or whose parity is even
-  removes its offset from the candidates. After every 64 bits (eight frames)
-  the aligner looks at the candidates. With exactly one left, it locks at
-  that offset. With none left, all eight become candidates again. With more
-  than one left, the hunt goes on for another 64 bits with the remaining
-  candidates. A link whose frames are the same in every crossing (a stuck
-  fast-OR bit, for example) keeps several candidates and never locks, which
-  is safer than a lock at a wrong offset. While hunting, the link status is
-  no data.
+  The hunt runs in rounds of 64 bits (eight frames). Each round starts with
+  all eight offsets as candidates, and each window whose marker is not 1 or
+  whose parity is even removes its offset. The aligner locks when two
+  consecutive rounds both end with exactly one candidate, and it is the same
+  offset. A round that starts with bits from before reset, from a link that
+  has just started or from a loss of lock can leave a single wrong offset,
+  and the second round does not repeat it. A link whose frames are the same
+  in every crossing (a stuck fast-OR bit, for example) keeps several
+  candidates and never locks, which is safer than a lock at a wrong offset.
+  Rounds start at reset and at loss of lock, and a link locks at the
+  earliest after 128 bits (16 crossings). While hunting, the link status is
+  no data. A loopback frame in a round removes the true offset from that
+  round, so a link that receives loopback frames more often than every
+  eighth crossing does not lock.
 
 Lock
   When locked, the window at the locked offset is a frame. A frame with
@@ -177,7 +181,9 @@ Lock
 Masking
   When the error counter reaches the partition's threshold (``THRESHOLD``,
   reset value 64; 0 turns masking off), the link is masked and its status is
-  failed in every crossing from then on. Only a write to the link's
+  failed in every crossing committed from then on. Because the mask acts at
+  the commit, up to three crossings before the tag of the frame that reached
+  the threshold can also show failed. Only a write to the link's
   ``LINK_ERR`` register clears the counter and the mask. Lock and hunt go on
   while the link is masked.
 
@@ -431,8 +437,8 @@ and capture never write or read the memories. The modes are ``func``
 Verification
 ------------
 
-The reference model (model/laf_model.py) implements this specification
-cycle by cycle at the pins. The self-checking bench (tb/) drives link
+A Python reference model implements this specification cycle by cycle at
+the pins. The self-checking bench (tb/) drives link
 sources with phase offsets, drift through both wrap directions, bit errors,
 loss and regain of lock, the loopback frame with a round trip per link, an
 AHB-Lite master, and a scoreboard. Its assertions cover the store's
