@@ -20,3 +20,14 @@ bench: bench-link_partition bench-sesheke_laf
 
 bench-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_ONLY) --out build/signoff/bench_$*
+
+.PHONY: test early-link_partition early-sesheke_laf
+
+test:
+	PYTHON=$(PYTHON) scripts/run_ci.sh
+
+early-link_partition:
+	signoff run signoff/link_partition.toml --early build/link_partition/ci/3_3_place_gp.odb --out build/signoff/early_link_partition
+
+early-sesheke_laf:
+	signoff run signoff/sesheke_laf.toml --early build/sesheke_laf/synth.v --out build/signoff/early_sesheke_laf
