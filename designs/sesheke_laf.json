@@ -72,7 +72,8 @@
   "spec": "doc/spec.rst",
   "model": "model/laf_model.py",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "link_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

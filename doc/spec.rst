@@ -11,7 +11,7 @@ top level, at a core clock of 136 MHz.
 
 The ports and registers are specified in the Sesheke-LAF interface. The
 floorplan, clock tree and power grid are derived in the Sesheke-LAF
-implementation plan, and the port budgets in Sesheke-LAF timing budgets.
+implementation plan, and the port budgets in Timing budgets.
 
 Rates and sizes
 ---------------
@@ -24,20 +24,25 @@ bunch crossing            every fourth core cycle (29.41 ns)
 link rate                 272 Mb/s, two bits per core cycle
 samples                   four per bit, eight per core cycle
 frame                     8 bits, one per crossing
-links per partition N     ``LINKS_PER_PARTITION`` in ``laf_pkg``
-links                     4N (128 at N = 32)
-chip map                  6 bits and a 2-bit status per link
+links per partition N     24 (``LINKS_PER_PARTITION`` in ``laf_pkg``)
+links                     4N = 96
+chip map                  6 bits and a 2-bit status per link (576 and
+                          192 bits)
 fabric clock ``hclk``     50 MHz, asynchronous to ``core_clk``
 scan shift                25 MHz on both clocks
 ========================  ==========================================
 
-The link count per partition is chosen from 24 to 32 after trial synthesis.
-The requirements accept 24 to 40, but they also fix eight 256x32 SRAMs. One
-SRAM has one write port and 256 words, and each link needs 16 words (64
-crossings, see `Frame store`_) and one write slot in every 16 cycles, so one
-SRAM serves at most 16 links and a partition at most 32. Values from 33 to 40
-cannot be built with eight SRAMs. Both stores of a partition are always
-present. Store 0 takes links 0 to ceil(N/2) - 1 and store 1 the rest.
+The link count per partition was chosen from 24 to 32 by trial synthesis,
+as the value that comes nearest the planned 17,000 cells per partition. At
+32 links a partition synthesised to about 64,000 logic cells, so 24 links
+were chosen and the chip serves 96 links. The trial is recorded in the run
+records. The requirements accept 24 to 40 links, but they also fix eight
+256x32 SRAMs. One SRAM has one write port and 256 words, and each link needs
+16 words (64 crossings, see `Delay line`_) and one write slot in every 16
+cycles, so one SRAM serves at most 16 links and a partition at most 32.
+Values from 33 to 40 cannot be built with eight SRAMs. Both stores of a
+partition are always present. Store 0 takes links 0 to ceil(N/2) - 1 and
+store 1 the rest.
 
 Frame format and link status
 ----------------------------

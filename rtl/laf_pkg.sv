@@ -1,7 +1,7 @@
 package laf_pkg;
 
   // sizing
-  localparam int LINKS_PER_PARTITION = 32;
+  localparam int LINKS_PER_PARTITION = 24;
   localparam int PARTITIONS = 4;
   localparam int LINKS = PARTITIONS * LINKS_PER_PARTITION;
   localparam int SAMPLES_PER_CYCLE = 8;

@@ -24,3 +24,61 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["sample_in"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["xing_phase", "xing_rephase"]
+modes = ["func"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["func"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["frame_bits", "frame_status"]
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["reg_rdata", "reg_ack"]
+modes = ["func"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.5]
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchroniser, so that scan controls every reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted at once and released through reset_sync"
