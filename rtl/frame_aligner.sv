@@ -1,0 +1,308 @@
+module frame_aligner
+  import laf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [2:0]  bits,
+  input  logic [1:0]  bit_count,
+  input  logic [3:0]  last_position,
+  input  logic [3:0]  first_position,
+  input  logic [1:0]  step,
+  input  logic [1:0]  xing_phase,
+  input  logic [1:0]  xing_count,
+  input  logic        clear,
+  input  logic [15:0] threshold,
+  output logic        frame_valid,
+  output logic [7:0]  frame_byte,
+  output logic [1:0]  frame_tag,
+  output logic        locked,
+  output logic        failed,
+  output logic [1:0]  link_status,
+  output logic [15:0] error_count
+);
+
+  localparam logic [7:0] LOOPBACK_FRAME = {2'b00, TEST_PATTERN};
+  localparam logic [1:0] RUN_LIMIT = 2'd3;
+  localparam logic signed [5:0] DRIFT_LIMIT = 6'sd16;
+
+  logic [6:0]            history;
+  logic [2:0]            bit_offset;
+  logic [7:0]            candidates;
+  logic [5:0]            hunt_bits;
+  logic [2:0]            lock_offset;
+  logic                  confirming;
+  logic [1:0]            error_run;
+  logic [1:0]            latest_status;
+  logic [3:0]            frame_position;
+  logic                  anchor_pending;
+  logic [4:0]            anchor;
+  logic signed [5:0]     drift;
+
+  logic [FRAME_BITS+1:0] stream;
+  logic [FRAME_BITS-1:0] windows [3];
+  logic [3:0]            positions [3];
+  logic [2:0]            offsets [3];
+  logic [7:0]            removal [3];
+  logic [2:0]            present;
+  logic [2:0]            window_fit;
+  logic [2:0]            window_loopback;
+  logic [2:0]            at_lock;
+
+  logic                  round_end;
+  logic [2:0]            late;
+  logic [7:0]            removed_early;
+  logic [7:0]            removed_late;
+  logic [7:0]            remaining;
+  logic                  lock_now;
+  logic [2:0]            window_good;
+  logic [2:0]            lock_frames;
+  logic [2:0]            frame_at;
+  logic [7:0]            frame_next;
+  logic [3:0]            frame_position_next;
+  logic                  locked_frame;
+  logic                  locked_error;
+  logic                  lose_lock;
+  logic [2:1]            after_frame;
+  logic [7:0]            removed_after;
+
+  logic                  frame_error;
+  logic [15:0]           error_count_next;
+  logic                  anchoring;
+  logic signed [6:0]     sample_time;
+  logic signed [6:0]     anchor_used;
+  logic signed [6:0]     drift_used;
+  logic signed [6:0]     tag_offset;
+  logic signed [5:0]     drift_base;
+  logic signed [5:0]     drift_sum;
+
+  function automatic logic single(input logic [7:0] set);
+    return set != 8'd0 && (set & (set - 8'd1)) == 8'd0;
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [7:0] set);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (set[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // windows ending at each new bit
+  assign stream = {bits, history};
+
+  assign positions[0] = first_position;
+  assign positions[1] = first_position + 4'd4;
+  assign positions[2] = last_position;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      present[j] = j < int'(bit_count);
+      windows[j] = stream[j +: FRAME_BITS];
+      offsets[j] = bit_offset + 3'(j + 1);
+      window_fit[j] = windows[j][MARKER_BIT] & ^windows[j];
+      window_loopback[j] = windows[j] == LOOPBACK_FRAME;
+      at_lock[j] = present[j] && offsets[j] == lock_offset;
+      removal[j] = '0;
+      if (present[j] && !window_fit[j]) begin
+        removal[j][offsets[j]] = 1'b1;
+      end
+    end
+  end
+
+  // A hunt round ends on at most one bit per cycle. Bits up to that one belong to the
+  // ending round and later bits to the next, which keeps the candidate logic flat.
+  assign round_end = !locked && {1'b0, hunt_bits} + {5'd0, bit_count} >= 7'd64;
+  assign late[0] = 1'b0;
+  assign late[1] = present[1] && hunt_bits == 6'd63;
+  assign late[2] = present[2] && hunt_bits >= 6'd62;
+
+  assign removed_early = removal[0] | (late[1] ? 8'd0 : removal[1]) | (late[2] ? 8'd0 : removal[2]);
+  assign removed_late = (late[1] ? removal[1] : 8'd0) | (late[2] ? removal[2] : 8'd0);
+  assign remaining = candidates & ~removed_early;
+
+  // While hunting, lock_offset holds the single candidate left by the previous round,
+  // and confirming says that there was one. A lock needs it again in the next round.
+  assign lock_now = round_end && confirming && remaining == 8'(1 << lock_offset);
+
+  // frames at the locked offset and at an offset locked in this cycle
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      window_good[j] = window_fit[j] | window_loopback[j];
+      lock_frames[j] = lock_now && late[j] && offsets[j] == lock_offset;
+    end
+  end
+
+  assign frame_at = locked ? at_lock : lock_frames;
+
+  always_comb begin
+    frame_next = '0;
+    frame_position_next = frame_position;
+    for (int j = 0; j < 3; j++) begin
+      if (frame_at[j]) begin
+        frame_position_next = positions[j];
+        if (window_fit[j]) begin
+          frame_next = {STATUS_VALID, windows[j][FASTOR_BITS-1:0]};
+        end else if (window_loopback[j]) begin
+          frame_next = {STATUS_TEST, windows[j][FASTOR_BITS-1:0]};
+        end
+      end
+    end
+  end
+
+  // loss of lock, with the bits after the failing frame starting a new hunt
+  assign locked_frame = |at_lock;
+  assign locked_error = |(at_lock & ~window_good);
+  assign lose_lock = locked && locked_error && error_run == RUN_LIMIT;
+
+  assign after_frame[1] = present[1] && at_lock[0];
+  assign after_frame[2] = present[2] && (at_lock[0] || at_lock[1]);
+  assign removed_after = (after_frame[1] ? removal[1] : 8'd0) | (after_frame[2] ? removal[2] : 8'd0);
+
+  // hunt and lock state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+      bit_offset <= 3'd0;
+      locked <= 1'b0;
+      candidates <= '1;
+      hunt_bits <= '0;
+      lock_offset <= 3'd0;
+      confirming <= 1'b0;
+      error_run <= 2'd0;
+    end else begin
+      history <= 7'(stream >> bit_count);
+      bit_offset <= bit_offset + {1'b0, bit_count};
+
+      if (lose_lock) begin
+        locked <= 1'b0;
+        confirming <= 1'b0;
+        candidates <= ~removed_after;
+        hunt_bits <= 6'(after_frame[1]) + 6'(after_frame[2]);
+      end else if (!locked) begin
+        hunt_bits <= hunt_bits + {4'd0, bit_count};
+        if (lock_now) begin
+          locked <= 1'b1;
+        end
+
+        if (round_end) begin
+          confirming <= single(remaining);
+          candidates <= ~removed_late;
+        end else begin
+          candidates <= remaining;
+        end
+
+        if (round_end && single(remaining)) begin
+          lock_offset <= index_of(remaining);
+        end
+      end
+
+      if (!locked) begin
+        error_run <= 2'(|(lock_frames & ~window_good));
+      end else if (locked_frame && !locked_error) begin
+        error_run <= 2'd0;
+      end else if (locked_error) begin
+        error_run <= error_run == RUN_LIMIT ? 2'd0 : error_run + 2'd1;
+      end
+    end
+  end
+
+  // registered frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_valid <= 1'b0;
+      frame_byte <= '0;
+      frame_position <= '0;
+    end else begin
+      frame_valid <= |frame_at;
+      frame_byte <= frame_next;
+      frame_position <= frame_position_next;
+    end
+  end
+
+  // Count errors from the registered frame, a cycle after the hunt, to keep the counter
+  // and the threshold compare off the hunt path. A clear in that cycle wins.
+  assign frame_error = frame_valid && frame_byte[7:6] == STATUS_NO_DATA;
+  assign error_count_next = error_count == 16'hffff ? error_count : error_count + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_count <= '0;
+      failed <= 1'b0;
+      latest_status <= STATUS_NO_DATA;
+    end else begin
+      if (frame_valid) begin
+        latest_status <= frame_byte[7:6];
+      end
+
+      if (clear) begin
+        error_count <= '0;
+        failed <= 1'b0;
+      end else if (frame_error) begin
+        error_count <= error_count_next;
+        if (threshold != 16'd0 && error_count_next >= threshold) begin
+          failed <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign link_status = failed ? STATUS_FAILED : latest_status;
+
+  // tag of the registered frame
+  assign anchoring = frame_valid & anchor_pending;
+  assign sample_time = signed'({2'b00, xing_phase, 3'b000}) + 7'(signed'(frame_position));
+
+  // The first frame after a lock is its own anchor with no drift. Its tag is then the
+  // crossing of its last sample, which is X - 1 for sample 7 of the previous crossing.
+  assign anchor_used = anchoring ? 7'(sample_time[4:0]) : 7'(anchor);
+  assign drift_used = anchoring ? 7'sd0 : 7'(drift);
+  assign tag_offset = sample_time - drift_used + 7'sd16 - anchor_used;
+  assign frame_tag = xing_count + 2'(tag_offset >>> 5);
+
+  // drift since the anchor
+  assign drift_base = anchoring ? 6'sd0 : drift;
+  assign drift_sum = drift_base + 6'(signed'(step));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor_pending <= 1'b0;
+      anchor <= '0;
+      drift <= '0;
+    end else begin
+      if (lock_now) begin
+        anchor_pending <= 1'b1;
+      end else if (anchoring) begin
+        anchor_pending <= 1'b0;
+      end
+
+      if (anchoring) begin
+        anchor <= sample_time[4:0];
+      end
+
+      if (drift_sum > DRIFT_LIMIT) begin
+        drift <= -6'sd15;
+      end else if (drift_sum < -DRIFT_LIMIT) begin
+        drift <= 6'sd15;
+      end else begin
+        drift <= drift_sum;
+      end
+    end
+  end
+
+  // invariants
+  positions_consistent: assert property (@(posedge clk)
+    bit_count == 2'd0 || last_position == first_position + {bit_count - 2'd1, 2'b00});
+
+  drift_in_range: assert property (@(posedge clk)
+    drift >= -DRIFT_LIMIT && drift <= DRIFT_LIMIT);
+
+  anchor_while_locked: assert property (@(posedge clk)
+    !anchor_pending || locked);
+
+  one_frame_per_cycle: assert property (@(posedge clk)
+    frame_at == 3'd0 || (frame_at & (frame_at - 3'd1)) == 3'd0);
+
+endmodule

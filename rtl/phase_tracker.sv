@@ -1,0 +1,167 @@
+module phase_tracker
+  import laf_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [7:0] sample_in,
+  input  logic       window_end,
+  output logic [2:0] bits,
+  output logic [1:0] bit_count,
+  output logic [3:0] last_position,
+  output logic [3:0] first_position,
+  output logic [1:0] step,
+  output logic [1:0] phase
+);
+
+  localparam logic [1:0] STEP_NONE = 2'b00;
+  localparam logic [1:0] STEP_UP = 2'b01;
+  localparam logic [1:0] STEP_DOWN = 2'b11;
+  localparam logic [7:0] HYSTERESIS = 8'd4;
+  localparam logic [3:0] PREVIOUS_WORD = 4'b1111;
+
+  logic [SAMPLES_PER_CYCLE-1:0] samples;
+  logic                         previous_sample;
+  logic                         word_valid;
+  logic [1:0]                   pending_step;
+  logic [6:0]                   counts [4];
+
+  logic [SAMPLES_PER_CYCLE-1:0] transitions;
+  logic [6:0]                   totals [4];
+  logic [3:0]                   leads;
+  logic [1:0]                   busiest;
+  logic [1:0]                   edge_position;
+  logic [7:0]                   edge_limit;
+  logic                         margin_met;
+  logic [1:0]                   decision;
+  logic                         slip_late;
+  logic                         slip_early;
+
+  // sample register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples <= '0;
+      previous_sample <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      samples <= sample_in;
+      previous_sample <= samples[SAMPLES_PER_CYCLE-1];
+      word_valid <= 1'b1;
+    end
+  end
+
+  // transitions per sample position
+  assign transitions = samples ^ {samples[SAMPLES_PER_CYCLE-2:0], previous_sample};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      totals[k] = counts[k] + 7'(transitions[k]) + 7'(transitions[k + 4]);
+    end
+  end
+
+  // busiest position, ties to the lower one
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      leads[k] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < k && totals[k] <= totals[j]) begin
+          leads[k] = 1'b0;
+        end
+        if (j > k && totals[k] < totals[j]) begin
+          leads[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign busiest = {leads[2] | leads[3], leads[1] | leads[3]};
+
+  // Compare every position with the edge count in parallel to keep the argmax off
+  // this path. The busiest position clears the margin whenever any position does.
+  assign edge_position = phase + 2'd2;
+  assign edge_limit = {1'b0, totals[edge_position]} + HYSTERESIS;
+
+  always_comb begin
+    margin_met = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if ({1'b0, totals[k]} >= edge_limit) begin
+        margin_met = 1'b1;
+      end
+    end
+  end
+
+  // phase decision
+  always_comb begin
+    decision = STEP_NONE;
+    if (window_end && margin_met) begin
+      if (busiest - edge_position == 2'd3) begin
+        decision = STEP_DOWN;
+      end else begin
+        decision = STEP_UP;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+      pending_step <= STEP_NONE;
+      for (int k = 0; k < 4; k++) begin
+        counts[k] <= '0;
+      end
+    end else begin
+      phase <= phase + decision;
+      pending_step <= decision;
+      for (int k = 0; k < 4; k++) begin
+        counts[k] <= window_end ? '0 : totals[k];
+      end
+    end
+  end
+
+  // bit selection
+  assign slip_late = pending_step == STEP_UP && phase == 2'd0;
+  assign slip_early = pending_step == STEP_DOWN && phase == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bits <= '0;
+      bit_count <= 2'd0;
+      first_position <= '0;
+      last_position <= '0;
+      step <= STEP_NONE;
+    end else begin
+      step <= pending_step;
+      if (!word_valid) begin
+        bits <= '0;
+        bit_count <= 2'd0;
+        first_position <= '0;
+        last_position <= '0;
+      end else if (slip_late) begin
+        bits <= {2'b00, samples[4]};
+        bit_count <= 2'd1;
+        first_position <= 4'd4;
+        last_position <= 4'd4;
+      end else if (slip_early) begin
+        bits <= {samples[7], samples[3], previous_sample};
+        bit_count <= 2'd3;
+        first_position <= PREVIOUS_WORD;
+        last_position <= 4'd7;
+      end else begin
+        bits <= {1'b0, samples[{1'b1, phase}], samples[{1'b0, phase}]};
+        bit_count <= 2'd2;
+        first_position <= {2'b00, phase};
+        last_position <= {2'b01, phase};
+      end
+    end
+  end
+
+  // invariants
+  busiest_unique: assert property (@(posedge clk)
+    leads != 4'd0 && (leads & (leads - 4'd1)) == 4'd0);
+
+  step_away_from_edge: assert property (@(posedge clk)
+    !(window_end && margin_met) || busiest != edge_position);
+
+  window_bounded: assert property (@(posedge clk)
+    counts[0] <= 7'd64 && counts[1] <= 7'd64 && counts[2] <= 7'd64 && counts[3] <= 7'd64);
+
+endmodule
