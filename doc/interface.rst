@@ -172,8 +172,14 @@ a new re-phase
                                                 shows no data for the next 64 crossings
 ``bx_strobe`` missing                           timer free-runs, the map goes on unchanged
 AHB transfer while ``core_rst_n`` is low        ERROR
-``core_rst_n`` falls during a transfer          that transfer ends with ERROR
+``core_rst_n`` falls during a transfer          that transfer ends with ERROR, or with OKAY if the
+                                                pin fell in its last three hclk cycles, after the
+                                                core had answered
 ``hresetn`` falls during a transfer             bus side idle at once; a register write already
                                                 passed to the core completes whole, otherwise it
                                                 is not done
+transfer at the second hclk edge after          not allowed: the slave's logic is still in reset
+``hresetn`` rises, or earlier                   and does not see it
+transfer from the third hclk edge after         answered normally; ERROR if the core domain is
+``hresetn`` rises                               in reset
 ==============================================  ================================================

@@ -387,10 +387,15 @@ Core reset alone
   Every core register, in the top and in the partitions, returns to its reset
   value. The hclk side raises its core-in-reset flag two or three hclk cycles
   after the pin falls. An access outstanding at that moment ends with ERROR,
-  and every later access gets ERROR until the flag falls, two or three hclk
-  cycles after the pin rises. While the flag is high the hclk side clears its
-  request toggle, so both halves of the handshake agree when the core leaves
-  reset.
+  unless the core domain had already answered it, which can happen when the
+  pin falls in the last three hclk cycles of the access. Every later access
+  gets ERROR until the flag falls, two or three hclk cycles after the pin
+  rises. While the flag is high the hclk side clears its request toggle, so
+  both halves of the handshake agree when the core leaves reset. The core
+  side acts on a request two core cycles after it captures it, and the hclk
+  side answers three hclk cycles after it takes the acknowledge, so that a
+  reset of the other domain in between can never leave a mixed command or a
+  corrupted answer.
 
 AHB reset alone
   The hclk side returns to idle at once (``HREADYOUT`` high, ``HRESP`` OKAY).
@@ -398,7 +403,12 @@ AHB reset alone
   half of the handshake. A register transaction that the core side has
   already started completes, so a register write is done whole or not at
   all, and a register never holds a mix of old and new bits. Core registers
-  keep their values.
+  keep their values. The slave's logic leaves reset at the second hclk edge
+  after ``hresetn`` rises, and a transfer must not start before that edge,
+  since the slave cannot see it. The core-in-reset flag comes out of a bus
+  reset clear, so a transfer from the third edge on is answered normally, and
+  if the core is still in reset the flag rises two cycles later and that
+  transfer ends with ERROR.
 
 Both together
   Both domains are cleared, and the handshake starts from idle.
