@@ -80,9 +80,10 @@ scan_out        out  4         chain outputs
 
 ``frame_bits`` and ``frame_status`` change at the end of each cycle in which
 ``xing_phase`` is 3, and then hold the display of the crossing whose phase 0
-``xing_phase`` shows next. ``reg_req`` falls in the cycle after ``reg_ack``,
-and the next request can start in the cycle after that. A write takes effect
-at the edge that ends the ``reg_ack`` cycle.
+``xing_phase`` shows next. ``reg_ack`` comes two cycles after ``reg_req``
+rises. ``reg_req`` falls in the cycle after ``reg_ack``, and the next request
+can start in the cycle after that. A write takes effect at the edge that ends
+the ``reg_ack`` cycle. Words that are not mapped read 0 and ignore writes.
 
 AHB-Lite transfers
 ------------------
@@ -132,8 +133,8 @@ LINK_CFG fields:
 =====  ===========  ======  =================================================
 bits   field        access  meaning
 =====  ===========  ======  =================================================
-5:0    DELAY        RW      delay in crossings; a write below 16 stores 16 and
-                            a write above 56 stores 56
+5:0    DELAY        RW      delay in crossings; a field value below 16 stores 16
+                            and one above 56 stores 56
 9:8    STATUS       RO      status of the link's latest frame, before the delay
 10     LOCKED       RO      aligner locked
 11     FAILED       RO      link masked after too many errors

@@ -96,8 +96,8 @@ timer drives ``xing_phase`` to all partitions two cycles later, so
 high in the cycle in which ``xing_phase`` shows the 0 of a re-phased crossing.
 ``xing_phase`` and ``xing_rephase`` come from registers at the top.
 
-Each partition numbers crossings with its own 6-bit counter, which advances
-when ``xing_phase`` is 0. Its own reset does not enter the crossing timing, so
+Each partition numbers crossings with its own 6-bit counter, which is 0 after
+reset and advances when ``xing_phase`` is 0 at its port. Its own reset does not enter the crossing timing, so
 partitions that leave reset in different cycles still agree on the phase.
 
 The chip map for crossing Y appears at the pins three cycles after the first
@@ -124,7 +124,7 @@ Phase
 
 Decision
   A window is 32 cycles long and is counted by one counter for the whole
-  partition. In the last cycle of a window the counts, including the
+  partition, which is 0 in the first cycle after reset. In the last cycle of a window the counts, including the
   transitions of that cycle's sample word, decide the phase for the next
   cycle, and all counters then restart from 0. Let b be the busiest position,
   ties going to e and then to the lowest position. If b = e, or if
@@ -149,7 +149,9 @@ Output
   sample position of each bit, -1 to 7, where -1 is sample 7 of the previous
   word. It also passes the direction of a phase step (+1, -1 or 0). The
   decision loop, from the sample register through the counts to the phase
-  register, closes in one cycle.
+  register, closes in one cycle. The sample register's reset contents pass
+  no bits, and the first word after reset is compared with a previous sample
+  7 of 0.
 
 Frame aligner and checker
 -------------------------
@@ -262,11 +264,12 @@ Display
   shows no data for that crossing.
 
 Fill
-  Each store counts crossings after reset and after every re-phase, up to
-  64. While the count is below 64, every link of the store shows no data.
-  The SRAM holds unknown data after power-up, and after a re-phase some write
-  slots have been lost, so its words are not trusted until all 16 of every
-  link have been written again.
+  Each store counts crossings from the first crossing that begins after
+  reset, and again from every re-phased crossing, up to 64. While the count
+  is below 64, every link of the store shows no data, so the first crossing
+  shown is the 65th after that start. The SRAM holds unknown data after
+  power-up, and after a re-phase some write slots have been lost, so its
+  words are not trusted until all 16 of every link have been written again.
 
 Collisions
   A link's read slot lies in a crossing with X mod 4 = g and its write slot
@@ -337,9 +340,12 @@ Calibration engine
 
 A calibration starts on ``cal_start`` (high in any cycle while idle) or on a
 write of 1 to ``CTRL.CAL_GO``. A start while a calibration runs is ignored.
-Both in the same cycle start one calibration. At the start all arrival
-results are set to 255. ``cal_trigger`` rises with the next ``map_strobe`` and
-is high for that map crossing K (until the next ``map_strobe``).
+Both in the same cycle start one calibration. ``cal_start`` passes a port
+register first, so it is the registered pin that meets the register write.
+One cycle after the start all arrival results are set to 255.
+``cal_trigger`` rises with the first ``map_strobe`` whose map is loaded after
+the start, and is high for that map crossing K (until the next
+``map_strobe``).
 
 For each link the engine then records the number of map crossings from K to
 the first later map crossing whose ``map_status`` shows test pattern: 1 to
