@@ -264,12 +264,15 @@ Display
   shows no data for that crossing.
 
 Fill
-  Each store counts crossings from the first crossing that begins after
-  reset, and again from every re-phased crossing, up to 64. While the count
-  is below 64, every link of the store shows no data, so the first crossing
-  shown is the 65th after that start. The SRAM holds unknown data after
-  power-up, and after a re-phase some write slots have been lost, so its
-  words are not trusted until all 16 of every link have been written again.
+  Each store counts crossings after reset and after every re-phase, up to
+  64, and while the count is below 64 every link of the store shows no
+  data. At the pins, with the crossing that contains the first cycle of
+  ``core_rst_n`` high taken as crossing 0, the map shows no data in crossings
+  0 to 63 after reset. After a re-phase it shows no data in the re-phased
+  crossing and the 64 crossings that follow it. The SRAM holds unknown data
+  after power-up, and after a re-phase some write slots have been lost, so
+  its words are not trusted until all 16 of every link have been written
+  again.
 
 Collisions
   A link's read slot lies in a crossing with X mod 4 = g and its write slot
