@@ -1,0 +1,345 @@
+Sesheke-LAF implementation plan
+===============================
+
+Sesheke-LAF is implemented in two levels. The partition ``link_partition`` is
+hardened once and placed four times, as ``u_part0`` to ``u_part3``, in a row
+near the south edge of the top ``sesheke_laf``. Both levels are built with the
+installed OpenROAD flow scripts, driven from ``flow.mk`` with one configuration
+and a set of hook scripts per level in ``flow/``. Sizes are in micrometres
+unless a unit is given. The row height is 3.78 and the site width 0.48. The
+figures below are those of the current RTL, at 24 links per partition
+(N = 24), and are recomputed by ``flow/lib/outline.py`` whenever synthesis
+changes.
+
+Partition floorplan
+-------------------
+
+Outline
+~~~~~~~
+
+The outline is P wide and 1.2P tall. Its area follows from 52% standard-cell
+utilization over the rows that can take cells, which are the core less the
+SRAMs and their halo rows. The cell area A is that of the synthesized netlist
+with every flip-flop counted as its scan twin (``sg13g2_sdfrbpq_1``, 14.5 um2
+more than ``sg13g2_dfrbpq_1``) and with the tie cells. Buffers from synthesis
+are left out, since the floorplan step removes them.
+
+P is the smallest multiple of the site width for which
+
+    (P - 10.56) x rows(1.2P - 15.12) - 2 x (702.83 + 4.8) x 39 x 3.78 >= A / 0.52
+
+where rows() cuts a height to whole rows and 39 rows are those that one SRAM
+and its halo rows cover.
+
+==========================================  ===============
+quantity                                    value
+==========================================  ===============
+A from synthesis, with scan and ties        785,807 um2
+rows needed at 52%                          1,511,167 um2
+P                                           1209.60
+outline height 1.2P                         1451.52
+core (margins 5.28 and 7.56)                1199.04 x 1436.40
+cell area measured at floorplan             789,928 um2
+rows measured at floorplan                  1,512,336 um2
+utilization measured at floorplan           52.2%
+==========================================  ===============
+
+The floorplan step splits the tie cells to one per load, which adds the
+4,000 um2 between the two cell areas. P moves with the square root of the
+cell area, so 10% more logic moves it by 5% (60).
+
+SRAM pair
+~~~~~~~~~
+
+The two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros (702.83 x 136.97) stand at
+the north-east corner of the core, unrotated and face to face. The upper one
+(``u_store0``) is placed R0, so its pins face south, and the lower one
+(``u_store1``) is placed MX, so its pins face north. All signal pins of the
+macro are on Metal2 along one long edge, and its supply pins are Metal4
+stripes, so only Metal5 is free above it, running east to west. The shared
+channel between the two pin faces therefore opens to the west.
+
+============================  ==========================================
+item                          value
+============================  ==========================================
+x of both macros              501.12 (core east edge less 702.83, on a site)
+y of the upper macro          1304.10 (core north edge less 136.97, on a row)
+y of the lower macro          1114.21
+channel between the faces     52.92 (14 rows)
+halo                          4.8 at the west end, one row on each face
+rows in the channel           12 (45.36)
+mouth of the channel          40 either side of the macros' west edge,
+                              placement held to 40%
+============================  ==========================================
+
+The channel holds the write address, write data, read address and read
+capture registers of both stores, about 170 flip-flops and their muxes,
+roughly 20,000 um2 of cells. Twelve rows of 702 give 31,800 um2, so the
+registers sit at about 60% in the channel. Each macro
+has 375 pins on its face, of which about 90 carry signals and the rest are
+tied. The signals that run the length of the channel (data, address, enables
+and captured read data, 82 per macro) share its Metal3 and Metal5 tracks,
+108 of each across the channel's 45.36 of rows, and the Metal5 tracks above
+the macros. Every one of them enters at the mouth. With twelve rows in the
+channel the first trial route overflowed there, so the channel has fourteen
+and the placer is held to 40% of the rows at the mouth (runs, record 6).
+
+Column, bands and front ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+West of the SRAM pair, under the pin band, a column 491 wide holds the frame
+output registers (192 flip-flops behind their clock gates). The packing and
+unpacking registers form a band south of the pair, and the link front ends
+(phase tracker, frame aligner) fill the south of the outline in link order,
+each above its own eight sample pins. The placer finds these regions from the
+pins and the macros. No region is fenced.
+
+Pins
+~~~~
+
+Pins are placed by the flow from queries on the port names, on the routing
+tracks, spread evenly over their span, each with its full 1.0 length inside
+the outline.
+
+====================================================  ======  =================  ==============
+ports                                                 edge    span               layers
+====================================================  ======  =================  ==============
+``sample_in``, bit 0 at the west end                  south   core width         Metal2
+``core_clk``, ``core_rst_n``, ``xing_phase``,         north   band, 218.40 from  Metal2, Metal4
+``xing_rephase``, ``scan_en``, ``test_mode``,                 the core's west
+``scan_in``, ``scan_out``, ``reg_*``, then per         edge
+link 6 ``frame_bits`` and 2 ``frame_status``
+``VDD``, ``VSS``                                      face    the straps         TopMetal1
+====================================================  ======  =================  ==============
+
+``sample_in`` has a pitch of 6.2. The band holds 281 pins at a pitch of 0.78,
+so pins on one layer are 1.55 apart (more than three tracks). The band width
+is set by the top (see `Keep-out and band`_).
+
+Partition power grid
+--------------------
+
+Standard cells get Metal1 rails (0.44 wide) on every row. Vertical TopMetal1
+straps, 3.0 wide, one VDD and one VSS in each 50.4, are the partition's supply
+pins. Rails join the straps through stacked vias. Over each SRAM, horizontal
+Metal5 straps, 2.0 wide, a VDD and a VSS in each 34.0, cross the macro's
+Metal4 supply pins and are joined to them and to the TopMetal1 straps above.
+The macro pins ``VDD!`` and ``VDDARRAY!`` go to VDD and ``VSS!`` to VSS. Signals
+use Metal2 to Metal5.
+
+The partition's share of the static drop is 1.0% (12 mV at 1.2 V). Sign-off
+feeds the grid at its TopMetal1 pins, so the drop inside the partition is
+that of the rails and vias. A partition of 52,000 cells is taken at 40 mW,
+33 mA over 1.76 mm2, which is 0.072 mA per mm of rail. A rail of 0.25 ohm/um
+fed from both ends every 50.4 drops I r L^2 / 8, about 6 uV, and the via
+stack under each strap crossing carries under 0.1 mA. The strap pitch is
+therefore set by the top's connection and by routing, not by the drop. Over
+each SRAM the eight Metal5 straps take about 45 of the 326 tracks.
+
+Top floorplan
+-------------
+
+Outline
+~~~~~~~
+
+The outline is a 3:1 rectangle, W = 3H. From the south: the core margin m,
+rows for the port buffers of ``phy_sample`` and the antenna cells of the
+partitions' inputs (s), the row of partitions, the clearance k below the
+keep-out, and the keep-out itself (H/10) at the north-east corner.
+
+    H = m + s + 1.2P + k + H/10, so H = (m + s + 1.2P + k) / 0.9
+
+=========================================  ===================
+quantity                                   value
+=========================================  ===================
+core margin m (south)                      7.56
+south rows s (five rows, one is halo)      18.90
+partition height 1.2P                      1451.52
+clearance k (five rows)                    18.90
+H                                          1663.20
+W = 3H                                     4989.60
+channel c between partitions               28.80
+row of partitions 4P + 3c                  4924.80
+side margin e, (W - 4P - 3c) / 2           32.40
+keep-out W/5 x H/10                        997.92 x 166.32
+=========================================  ===================
+
+The partitions are placed R0, in link order, centred on the core, at 32.16,
+1270.56, 2508.96 and 3747.36, with their lower edge at 26.46. The channels
+and the margins beside the row are placement blockages, so the partitions'
+neighbours take no cells there and utilization does not count them. The four south rows take 768 port buffers
+and as many antenna cells, about 9,800 um2 over 4 x 4,979 of row, so they run
+at 13%.
+
+Keep-out and band
+~~~~~~~~~~~~~~~~~
+
+The keep-out is a placement blockage and a routing obstruction on all seven
+layers, and the power grid leaves it empty. Because the row of partitions
+fixes W, the clearance cannot be chosen on its own:
+
+    k = 0.9H - (m + s + 1.2P) = 0.9c + 0.6e - m - s
+
+so each extra 10 of clearance costs 33 of width. With five rows (18.90) the
+channel under the keep-out carries only wires that pass the east partition.
+
+``u_part3`` starts at 3747.36 and the keep-out at 0.8W = 3991.68. Its pin band
+runs from the core edge (5.28 into the partition) for b, and its frames must
+turn west at least 20 before the keep-out, so
+
+    b = 0.8W - 20 - (e + 3(P + c)) - 5.28 = 218.40
+
+rounded down to a site. Every partition places its frame, register, clock and
+scan pins in this band, so all four bands lie west of the keep-out.
+
+Strip
+~~~~~
+
+The strip runs from the partitions' north edge (1477.98) to the core's north
+edge (1655.64), 178 tall, over 3,986 west of the keep-out, 693,583 um2 of rows
+in all. The rows in the clearance stop at the keep-out's west edge: there a
+rail could reach no TopMetal1 strap between the partition's straps and the
+keep-out (``PDN-0179``). The top logic is 223,124 um2 at floorplan, so the
+strip runs at 32%. The strip's height is set by the keep-out and the
+clearance, not by the logic, so 56% is a ceiling here: the top logic could
+grow to 388,000 um2 before H and W must grow. The AHB slave, the crossing
+timer and the calibration control sit at the strip's west end, by their
+pins, and the map assembler and the arrival registers run above their
+partitions.
+
+Pins
+~~~~
+
+=======================================================  ======  =========================================
+ports                                                    edge    placement
+=======================================================  ======  =========================================
+``phy_sample``                                           south   straight below the partition pin that
+                                                                 takes the bit, Metal2
+``map_strobe``, ``cal_trigger``, then per link 6         north   core west edge to 20 short of the
+``map_bits`` and 2 ``map_status``                                keep-out, Metal2 and Metal4, pitch 5.2
+``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,   west    beside the strip, Metal3 and Metal5,
+``core_clk``, ``core_rst_n``, ``bx_strobe``,                     pitch 1.1
+``cal_start``, ``hclk``, ``hresetn``, AHB
+``VDD``, ``VSS``                                         face    the TopMetal2 straps
+=======================================================  ======  =========================================
+
+Top power grid
+--------------
+
+The top has Metal1 rails on its rows, TopMetal1 straps over them (3.0 wide, a
+pair in each 50.4), and horizontal TopMetal2 straps over the whole die except
+the keep-out (5.0 wide, a pair in each 60.0), which are its supply pins. Each
+partition's TopMetal1 supply pins are joined to the TopMetal2 straps that
+cross them, by vias only. The top's share of the static drop is 1.5%. Signals
+use Metal2 to TopMetal1.
+
+Clocking
+--------
+
+``core_clk`` drives 6,864 flip-flops and 267 clock gates in each partition.
+With the library's fanout limit of 8 that is five levels of buffers below
+the root, so the tree is built with leaf clusters of 8 at most. The SRAM
+clock pins are taken from an early branch, 0.5 to 0.8 ns ahead of the
+registers, so that the read path gains that much and most of the SRAM's
+input hold (0.7 to 1.0 ns at the slow corner) is paid. At placement, with
+ideal clocks, the hold slack into the SRAMs is -0.41 ns. At the top,
+``core_clk`` enters on the west edge and runs as a trunk along the strip to
+the partitions' clock pins, which all lie in their bands, and to the top's
+2,237 registers on the core clock. The trunk is balanced against the
+insertion delay that each partition's timing view reports. ``hclk`` serves
+only the AHB slave (94 registers) at the west end.
+
+Scan
+----
+
+Synthesis maps every register to ``sg13g2_dfrbpq_1``. At floorplan, before the
+power grid is built, ``scan_replace`` swaps each for ``sg13g2_sdfrbpq_1``, and
+``scan_en`` is connected to every scan enable. After global placement the
+chains are stitched by location. The partition's flip-flops are split into
+four stripes of equal count, west to east, and each chain runs from
+``scan_in[k]`` south through the west half of its stripe and back north
+through the east half to ``scan_out[k]``, in bands of two rows, so that both
+ends lie near the pin band. The top stitches its ``core_clk`` flip-flops the
+same way into chains 16 to 18 and its ``hclk`` flip-flops into chain 19. No
+chain ends on the first stage of a synchroniser. The clock gates keep
+``scan_en`` as their test enable, so shift clocks every register.
+
+Flow settings
+-------------
+
+=================  ==========================================================
+stage              settings
+=================  ==========================================================
+synthesis          hierarchical (module names kept), ABC area script (which
+                   maps for delay on this kit), buffers from ABC removed at
+                   floorplan, the slow corner's Liberty; the top against a
+                   black box of the partition cut from its RTL
+floorplan          outline from ``outline.py``, tracks at 0.48 x 0.42 on
+                   Metal1 to Metal5, pins, macros, halos, blockages, scan
+                   replacement, power grid
+placement          timing-driven and routability-driven global placement at
+                   a target density of 0.60 (partition) and 0.62 (top), chain
+                   stitching, port buffers, design repair, detailed
+                   placement, then setup repair with the placement margin of
+                   the technology set-up and a second legalization
+=================  ==========================================================
+
+Setup repair holds ``scan_en`` and ``test_mode`` at 0 while it runs, as
+sign-off does in the functional mode, and frees them again, so that the
+hold repair after the clock tree also sees the shift paths.
+
+Corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C), with the SRAM views
+of both. Every OpenROAD step runs on six threads, so that a run repeats
+exactly. A stage reruns only when the hash of its inputs changes: RTL, SDC,
+configuration, technology set-up, tool versions, the outline and its own
+scripts. The top's floorplan and placement read the partition's views (LEF
+and one Liberty model per corner), written from its placed database, each corner in a session of
+its own, with the constraints' ``SDC_FOR_VIEWS`` setting. The views have
+ideal clocks, so figures of the top that rest on them are estimates.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the layout reports that the flow writes
+after floorplan and after placement (``flow/lib/report.tcl``), and fails on
+any rule below, or on a report it cannot read. Utilization is the cell area
+at floorplan over the rows that can take cells: rows stop at macros and
+halos, placement blockages come off whole, and at the top the keep-out comes
+off as W/5 x H/10 whether it is blocked or not.
+
+=====================================  ==============================================
+rule                                   bound
+=====================================  ==============================================
+partition utilization at floorplan     52% within 2 points
+top strip utilization at floorplan     at most 56%, with 2 points of tolerance
+SRAMs                                  two, R0 above MX, east edges within a site
+                                       and the upper north edge within a row of the
+                                       core, channel 30 to 60
+partition band                         every non-sample pin on the north edge, no
+                                       wider than the flow's band width
+pin order                              samples and frames in link order
+top partitions                         ``u_part0`` to ``u_part3``, R0, one row in
+                                       link order, channels at most 30, rows below
+keep-out                               hard blockage of W/5 x H/10 at the north-east
+                                       corner, obstruction on all seven layers, no
+                                       cell, pin or supply shape in it, at least 10
+                                       above the partitions, the north pins of
+                                       ``u_part3`` at least 10 west of it
+top pins                               as in the table above
+chains                                 partition: four, ``core_clk`` only; top:
+                                       16 to 18 on ``core_clk``, 19 on ``hclk``;
+                                       every flip-flop on a chain, none ends on a
+                                       first synchroniser stage, no fork
+layers                                 signal routing Metal2 to Metal5 (partition),
+                                       Metal2 to TopMetal1 (top); supply pins on
+                                       TopMetal1 (partition), TopMetal2 (top)
+constraints                            no message while reading the SDC, no
+                                       unconstrained endpoint
+supply                                 every supply pin connected, both nets pass
+                                       ``check_power_grid``
+macros                                 fixed, on the 0.005 grid, in the core, no
+                                       overlap
+=====================================  ==============================================
+
+The bad reports in ``tests/cases/floorplan`` must each fail on the rule that
+their ``expect`` file names (``make -f flow.mk check-floorplan-catch``).

@@ -1,0 +1,170 @@
+LAF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(LAF_ROOT)/build
+FLOW := $(LAF_ROOT)/flow
+
+# Runs repeat exactly only at a fixed thread count, so every OpenROAD step gets six.
+NUM_CORES := 6
+
+PYTHON ?= python3
+ORFS_RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LAF_ROOT)/designs/$(1).json)
+
+RTL.link_partition ?= $(addprefix $(LAF_ROOT)/,$(call design_files,link_partition))
+# The top is synthesized against a black box of the partition cut from its
+# RTL, so that it need not wait for the placed partition. Read whole, the
+# black-boxed partition passes a generate block's local parameter to each
+# instance as a parameter, and elaboration stops.
+PARTITION_UNITS = $(addprefix rtl/,$(addsuffix .sv,phase_tracker frame_aligner delay_line frame_store partition_regs link_partition))
+PARTITION_STUB = $(BUILD)/sesheke_laf/link_partition_stub.v
+RTL.sesheke_laf ?= $(addprefix $(LAF_ROOT)/,$(filter-out $(PARTITION_UNITS),$(call design_files,sesheke_laf))) $(PARTITION_STUB)
+SDC.link_partition ?= $(LAF_ROOT)/constraints/link_partition.sdc
+SDC.sesheke_laf ?= $(LAF_ROOT)/constraints/sesheke_laf.sdc
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	LAF_ROOT=$(LAF_ROOT) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(RTL.$(1))" SDC_FILE=$(SDC.$(1)) $(ORFS_EXTRA)
+
+# layout report for the floorplan check, from a session of its own
+report = rm -f $(BUILD)/$(1)/reports/$(2).json && mkdir -p $(BUILD)/$(1)/reports && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW)/lib/report.tcl RUN_LOG_NAME_STEM=report_$(2) \
+		REPORT_STAGE=$(2) REPORT_DB=$(call ORFS_RESULTS,$(1))/$(3) REPORT_FILE=$(BUILD)/$(1)/reports/$(2).json
+
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DB=$(call ORFS_RESULTS,$(1))/$(2) \
+	PICTURE_PNG=$(BUILD)/$(1)/reports/$(3).png openroad -exit -no_init $(FLOW)/lib/picture.tcl > /dev/null
+
+SLOW_CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+TOOLS_VERSION = $(shell openroad -version 2>/dev/null | head -1; yosys -V 2>/dev/null)
+TECH_FILES = $(sort $(wildcard $(FLOW)/tech/*))
+STAGE_LIBRARY = $(addprefix $(FLOW)/lib/,setup.tcl laf.tcl scan.tcl tracks.tcl)
+
+PARTITION_VIEWS = $(addprefix $(BUILD)/link_partition/views/link_partition,.lef _slow.lib _typ.lib _fast.lib)
+
+# A stage reruns only when the hash of its inputs changes. The key file is
+# rewritten only then, so its date moves with the content and not with a
+# checkout or a touch.
+define write_key
+	@mkdir -p $(dir $@)
+	@{ $(foreach f,$(1),echo '$(patsubst $(LAF_ROOT)/%,%,$(f))' && cat '$(f)' &&) echo '$(2)'; } \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+define level_rules
+$(BUILD)/$(1)/keys/synth.key: $(2) FORCE
+	$$(call write_key,$$(LAF_ROOT)/designs/$(1).json $$(RTL.$(1)) $$(SDC.$(1)) \
+		$$(FLOW)/common.mk $$(FLOW)/$(1)/config.mk $$(TECH_FILES),$$(TOOLS_VERSION))
+
+$(BUILD)/$(1)/keys/floorplan.key: $(BUILD)/$(1)/keys/synth.key $(BUILD)/$(1)/outline.mk $(4) FORCE
+	$$(call write_key,$$< $(BUILD)/$(1)/outline.mk $(4) $$(STAGE_LIBRARY) $$(filter-out %/place.tcl,$$(wildcard $$(FLOW)/$(1)/*.tcl)),floorplan)
+
+$(BUILD)/$(1)/keys/globalplace.key: $(BUILD)/$(1)/keys/floorplan.key FORCE
+	$$(call write_key,$$< $$(FLOW)/$(1)/place.tcl,globalplace)
+
+$(BUILD)/$(1)/keys/place.key: $(BUILD)/$(1)/keys/globalplace.key FORCE
+	$$(call write_key,$$< $$(FLOW)/lib/place_repair.tcl,place)
+
+$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/keys/synth.key
+	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	$$(PYTHON) $$(FLOW)/lib/cell_count.py $$(call ORFS_RESULTS,$(1))/1_2_yosys.v \
+		$$(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base/synth_stat.txt > $$(BUILD)/$(1)/synth_cells.txt
+	cp $$(call ORFS_RESULTS,$(1))/1_2_yosys.v $$(BUILD)/$(1)/synth.v
+	cp $$< $$@
+
+$(BUILD)/$(1)/outline.mk: $(BUILD)/$(1)/synth.done $(FLOW)/lib/outline.py $(3)
+	$$(PYTHON) $$(FLOW)/lib/outline.py $(1) $(3) > $$@.new
+	mv $$@.new $$@
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/keys/floorplan.key $(BUILD)/$(1)/synth.done
+	$$(call orfs,$(1)) do-floorplan
+	$$(call report,$(1),floorplan,2_floorplan.odb)
+	cp $$< $$@
+
+$(BUILD)/$(1)/globalplace.done: $(BUILD)/$(1)/keys/globalplace.key $(BUILD)/$(1)/floorplan.done
+	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$$(call report,$(1),globalplace,3_3_place_gp.odb)
+	mkdir -p $$(BUILD)/$(1)/ci
+	cp $$(call ORFS_RESULTS,$(1))/3_3_place_gp.odb $$(BUILD)/$(1)/ci/3_3_place_gp.odb
+	cp $$< $$@
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/keys/place.key $(BUILD)/$(1)/globalplace.done
+	$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$$(call report,$(1),placed,3_place.odb)
+	$$(call picture,$(1),3_place.odb,placed)
+	cp $$(call ORFS_RESULTS,$(1))/3_place.odb $$(BUILD)/$(1)/placed.odb
+	cp $$< $$@
+
+.PHONY: synth-$(1) floorplan-$(1) globalplace-$(1) place-$(1) check-$(1) check-globalplace-$(1) congestion-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.done
+floorplan-$(1): $(BUILD)/$(1)/floorplan.done
+globalplace-$(1): $(BUILD)/$(1)/globalplace.done
+place-$(1): $(BUILD)/$(1)/place.done
+
+check-globalplace-$(1): $(BUILD)/$(1)/globalplace.done
+	$$(PYTHON) $$(LAF_ROOT)/scripts/check_floorplan.py $(1) \
+		$$(BUILD)/$(1)/reports/floorplan.json $$(BUILD)/$(1)/reports/globalplace.json
+
+congestion-$(1): $(BUILD)/$(1)/place.done
+	$$(call orfs,$(1)) run RUN_SCRIPT=$$(FLOW)/lib/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+		REPORT_DB=$$(call ORFS_RESULTS,$(1))/3_place.odb CONGESTION_FILE=$$(BUILD)/$(1)/reports/congestion.rpt
+
+check-$(1): $(BUILD)/$(1)/place.done
+	$$(PYTHON) $$(LAF_ROOT)/scripts/check_floorplan.py $(1) \
+		$$(BUILD)/$(1)/reports/floorplan.json $$(BUILD)/$(1)/reports/placed.json
+endef
+
+$(eval $(call level_rules,link_partition,,$(BUILD)/link_partition/synth_cells.txt,))
+$(eval $(call level_rules,sesheke_laf,$(PARTITION_STUB),$(BUILD)/link_partition/views/link_partition.lef,$(PARTITION_VIEWS)))
+
+$(PARTITION_STUB): $(RTL.link_partition)
+	mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -lib $(SLOW_CELL_LIBS); \
+		read_slang -D SYNTHESIS $(RTL.link_partition) --top link_partition; \
+		blackbox link_partition; setattr -mod -unset top -unset src =link_partition; \
+		select =link_partition; write_verilog -blackboxes -selected $@"
+
+$(BUILD)/link_partition/synth_cells.txt: $(BUILD)/link_partition/synth.done ;
+
+# partition views for the top, one OpenROAD session a corner
+$(BUILD)/link_partition/keys/views.key: $(BUILD)/link_partition/keys/place.key FORCE
+	$(call write_key,$< $(FLOW)/lib/abstract.tcl,views)
+
+$(PARTITION_VIEWS) &: $(BUILD)/link_partition/keys/views.key $(BUILD)/link_partition/place.done
+	mkdir -p $(BUILD)/link_partition/views
+	for corner in slow typ fast; do \
+		$(call orfs,link_partition) run RUN_SCRIPT=$(FLOW)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DB=$(call ORFS_RESULTS,link_partition)/3_place.odb \
+			VIEW_DIR=$(BUILD)/link_partition/views SDC_FOR_VIEWS=1 || exit 1; \
+	done
+
+.PHONY: views-link_partition
+views-link_partition: $(PARTITION_VIEWS)
+
+# continuous integration: partition to global placement with its checks
+.PHONY: ci-flow
+ci-flow: ORFS_EXTRA = SKIP_REPORT_METRICS=1
+ci-flow: check-globalplace-link_partition
+
+# the partition's floorplan check as continuous integration runs it
+.PHONY: check-floorplan
+check-floorplan: check-globalplace-link_partition
+
+# each bad case must fail on its own rule
+.PHONY: check-floorplan-catch
+check-floorplan-catch:
+	@mkdir -p $(BUILD)/link_partition
+	@for case in $(sort $(wildcard $(LAF_ROOT)/tests/cases/floorplan/*/)); do \
+		level=$$(sed -n 1p $$case/expect); rule=$$(sed -n 2p $$case/expect); \
+		$(PYTHON) $(LAF_ROOT)/scripts/check_floorplan.py $$level $$case/floorplan.json $$case/placed.json \
+			> $(BUILD)/link_partition/floorplan_case.log; status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q "^FAIL  $$rule:" $(BUILD)/link_partition/floorplan_case.log; then \
+			echo "$$case: exit $$status, no failure of $$rule"; exit 1; \
+		fi; \
+		echo "$$case: fails on $$rule as it must"; \
+	done

@@ -1,0 +1,25 @@
+export DESIGN_NAME = sesheke_laf
+include $(LAF_ROOT)/flow/common.mk
+
+LEVEL_DIR = $(LAF_ROOT)/flow/sesheke_laf
+PARTITION_VIEWS = $(LAF_ROOT)/build/link_partition/views/link_partition
+
+# the hardened partition, a black box in synthesis
+export SYNTH_BLACKBOXES = link_partition
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS).lef
+export SLOW_LIB_FILES += $(PARTITION_VIEWS)_slow.lib
+export FAST_LIB_FILES += $(PARTITION_VIEWS)_fast.lib
+export TYP_LIB_FILES += $(PARTITION_VIEWS)_typ.lib
+
+# floorplan, outline from flow/lib/outline.py
+-include $(LAF_ROOT)/build/sesheke_laf/outline.mk
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl

@@ -1,0 +1,32 @@
+Implementation runs
+===================
+
+Every run was made with ``flow.mk`` on six threads, from the RTL and
+constraints in the working tree at the time, which changed during the day.
+Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 220 ps of
+setup uncertainty, on ideal clocks and placement parasitics. From run 4 on it
+is read in the functional mode as sign-off sees it (``scan_en`` and
+``test_mode`` low). Hold at this stage is that of ideal clocks, before the
+tree and before any hold repair. Overflow is that of a trial global route of
+the placed database (gcells over capacity, all layers). No run has reached
+detailed routing, so there is no DRC count. Area is standard-cell area in
+the placed database, without the macros. Top figures rest on partition views
+written from a placed partition, so they are estimates.
+
+===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
+run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  DRC  area (um2)   record
+                                                           (ns)
+===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
+1    partition, stand-in   placement   -0.04     -0.09     not read  not run   -    679,771      r01_standin.rst
+2    partition, N = 32     synthesis   -         -         -         -         -    946,403      r02_partition_synthesis.rst
+3    partition, N = 32     placement   -0.88     -1661.94  -0.64     not run   -    1,105,655    r03_partition_placement_n32.rst
+4    partition, N = 24     placement   +0.902    0         -0.394    4         -    834,334      r04_partition_placement_n24.rst
+5    top, N = 24           placement   +0.912    0         +0.225    0         -    254,448      r05_top_placement.rst
+6    partition, N = 24     placement   +0.811    0         -0.391    0         -    833,548      r06_partition_channel.rst
+7    partition, N = 24     placement   +0.811    0         -0.409    0         -    834,383      r07_rebuild.rst
+7    top, N = 24           placement   +0.843    0         +0.229    0         -    254,840      r07_rebuild.rst
+===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
+
+Run 1 read its slack at global placement. Run 3's slack is that of the flow's
+own mode, with the test controls free, which is what made the fix of run 4.
+Run 2's area is the synthesized logic and buffers.

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# runs the landing checks, a line each, and ends with the pass/fail count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+PYTHON=${PYTHON:-python3}
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+declare -A pids
+
+step_done() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (exit $status), last lines of $LOGS/$name.log:"
+    tail -n 40 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+start() {
+  local name=$1
+  shift
+  "$@" >"$LOGS/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+
+finish() {
+  local name=$1
+  wait "${pids[$name]}"
+  step_done "$name" $?
+}
+
+run() {
+  local name=$1
+  shift
+  "$@" >"$LOGS/$name.log" 2>&1
+  step_done "$name" $?
+}
+
+run lock signoff lock
+run model make model-test PYTHON="$PYTHON"
+
+# bench at both levels beside the flow
+start bench_link_partition make bench-link_partition
+start bench_sesheke_laf make bench-sesheke_laf
+
+run flow_link_partition make ci-flow
+run floorplan_rules_catch make check-floorplan-catch
+run early_link_partition make early-link_partition
+run synth_sesheke_laf make synth-sesheke_laf
+run early_sesheke_laf make early-sesheke_laf
+
+finish bench_link_partition
+finish bench_sesheke_laf
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
