@@ -181,6 +181,7 @@ AHB transfer while ``core_rst_n`` is low        ERROR
                                                 is not done
 transfer at the second hclk edge after          not allowed: the slave's logic is still in reset
 ``hresetn`` rises, or earlier                   and does not see it
-transfer from the third hclk edge after         answered normally; ERROR if the core domain is
-``hresetn`` rises                               in reset
+transfer from the third hclk edge after         waits until the core-in-reset flag is valid
+``hresetn`` rises                               (fifth edge), then ERROR without effect if the
+                                                core domain is in reset, else done normally
 ==============================================  ================================================

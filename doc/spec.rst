@@ -397,7 +397,10 @@ Core reset alone
   value. The hclk side raises its core-in-reset flag two or three hclk cycles
   after the pin falls. An access outstanding at that moment ends with ERROR,
   unless the core domain had already answered it, which can happen when the
-  pin falls in the last three hclk cycles of the access. Every later access
+  pin falls in the last three hclk cycles of the access. An access that ends
+  with ERROR this way may already have been done by the core domain. Its
+  register effect is then cleared by the reset, but a ``cal_trigger`` that a
+  CAL_GO write had already started is not withdrawn. Every later access
   gets ERROR until the flag falls, two or three hclk cycles after the pin
   rises. While the flag is high the hclk side clears its request toggle, so
   both halves of the handshake agree when the core leaves reset. The core
@@ -415,9 +418,9 @@ AHB reset alone
   keep their values. The slave's logic leaves reset at the second hclk edge
   after ``hresetn`` rises, and a transfer must not start before that edge,
   since the slave cannot see it. The core-in-reset flag comes out of a bus
-  reset clear, so a transfer from the third edge on is answered normally, and
-  if the core is still in reset the flag rises two cycles later and that
-  transfer ends with ERROR.
+  reset clear and has seen the pin two cycles later. A transfer taken before
+  then waits in its data phase until the flag is valid, and then ends with
+  ERROR and no effect if the core is in reset, or is done normally.
 
 Both together
   Both domains are cleared, and the handshake starts from idle.

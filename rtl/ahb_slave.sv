@@ -43,11 +43,24 @@ module ahb_slave (
   logic start;
   logic illegal;
   logic answered;
+  logic [1:0] settle;
+  logic flag_valid;
+
+  // flag settling after a bus reset
+  // a transfer taken before the flag has seen the pin waits in its data phase,
+  // since a core leaving reset in those cycles could catch a refused request
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign flag_valid = settle[1];
 
   // core reset flag and acknowledge
-  // the flag comes out of a bus reset clear, so a transfer right after it goes
-  // ahead; a core still in reset raises the flag two cycles later and that
-  // transfer ends with ERROR
+  // the flag comes out of a bus reset clear and is valid two cycles later
   sync_cell u_core_sync (
     .clk(hclk),
     .rst_n(rst_n),
@@ -98,7 +111,7 @@ module ahb_slave (
       DATA: begin
         if (core_in_reset) begin
           state_next = ERROR_FIRST;
-        end else begin
+        end else if (flag_valid) begin
           state_next = WAIT;
         end
       end
@@ -155,12 +168,12 @@ module ahb_slave (
       req_write <= 1'b0;
       req_wdata <= 32'd0;
     end else begin
-      if (state_next == DATA) begin
+      if (state_next == DATA && state != DATA) begin
         req_addr <= haddr[11:2];
         req_write <= hwrite;
       end
 
-      if (state == DATA) begin
+      if (state == DATA && flag_valid) begin
         req_wdata <= hwdata;
       end
     end
@@ -172,7 +185,7 @@ module ahb_slave (
       req_toggle <= 1'b0;
     end else if (core_in_reset) begin
       req_toggle <= 1'b0;
-    end else if (state == DATA) begin
+    end else if (state == DATA && flag_valid) begin
       req_toggle <= !req_toggle;
     end
   end
