@@ -95,15 +95,15 @@ has answered. ERROR is the usual two-cycle response, ``hresp`` high with
 ``hreadyout`` low and then with ``hreadyout`` high. ``hrdata`` is 0 for writes
 and errors. Only one transfer is outstanding at a time.
 
-================================================  ========================
+================================================  ==========================
 transfer                                          response
-================================================  ========================
+================================================  ==========================
 ``hsize`` other than 010, or ``haddr[1:0]`` != 0  ERROR, no register change
-address not in the register map                  ERROR, no register change
+address not in the register map                   ERROR, no register change
 core domain in reset, or reset during the access  ERROR
 write to a read-only register                     OKAY, ignored
 any other transfer                                OKAY
-================================================  ========================
+================================================  ==========================
 
 ``hburst`` and ``hprot`` are not ports and are taken as don't care.
 
