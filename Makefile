@@ -1,7 +1,7 @@
 SHELL := bash
 LEVELS := link_partition sesheke_laf
 PYTHON ?= python3
-SIGNOFF_ONLY ?= lock,design,bench
+SIGNOFF_ONLY ?= lock,design,bench,mutants
 
 -include flow.mk
 
