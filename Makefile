@@ -4,6 +4,7 @@ PYTHON ?= python3
 SIGNOFF_ONLY ?= lock,design,bench,mutants
 
 -include flow.mk
+include scripts/checks.mk
 
 .PHONY: lock model-test bench bench-link_partition bench-sesheke_laf cases
 

@@ -2,7 +2,7 @@ Sesheke-LAF interface
 =====================
 
 This is what is seen at the ports and registers of Sesheke-LAF, given fully
-enough to verify the design from. N is ``LINKS_PER_PARTITION`` (32). The
+enough to verify the design from. N is ``LINKS_PER_PARTITION`` (24). The
 behaviour behind the ports is in the Sesheke-LAF specification.
 
 Top-level ports
@@ -41,6 +41,11 @@ test_mode       in   1         both      test mode: reset bypass, SRAMs off
 scan_in         in   20        both      chain inputs (see the specification)
 scan_out        out  20        both      chain outputs
 ==============  ===  ========  ========  ==============================================
+
+``scan_out`` shows the last flip-flop of each chain outside shift. Some
+chains end on an SRAM read capture register, so ``scan_out`` can be unknown
+after reset until the stores have been written. It carries no function
+outside the shift mode.
 
 A sample word at ``phy_sample`` in cycle c belongs to the crossing that
 contains cycle c. The map of crossing Y is driven from the third cycle after

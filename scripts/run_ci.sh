@@ -51,6 +51,7 @@ start bench_sesheke_laf make bench-sesheke_laf
 
 run flow_link_partition make ci-flow
 run floorplan_rules_catch make check-floorplan-catch
+run scan_xcheck_cases make check-cases
 run early_link_partition make early-link_partition
 run synth_sesheke_laf make synth-sesheke_laf
 run early_sesheke_laf make early-sesheke_laf
