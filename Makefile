@@ -31,4 +31,12 @@ early-link_partition:
 	signoff run signoff/link_partition.toml --early build/link_partition/ci/3_3_place_gp.odb --out build/signoff/early_link_partition
 
 early-sesheke_laf:
-	signoff run signoff/sesheke_laf.toml --early build/sesheke_laf/synth.v --out build/signoff/early_sesheke_laf
+	signoff run signoff/sesheke_laf.toml --early build/sesheke_laf/ci/synth.v --out build/signoff/early_sesheke_laf
+
+# the top's netlist alone, for its early sign-off in CI; synth-sesheke_laf also
+# reads it into a database, which needs the placed partition's views
+.PHONY: netlist-sesheke_laf
+netlist-sesheke_laf:
+	$(call orfs,sesheke_laf) do-yosys-canonicalize do-yosys
+	mkdir -p build/sesheke_laf/ci
+	cp $(call ORFS_RESULTS,sesheke_laf)/1_2_yosys.v build/sesheke_laf/ci/synth.v

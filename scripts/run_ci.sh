@@ -53,7 +53,7 @@ run flow_link_partition make ci-flow
 run floorplan_rules_catch make check-floorplan-catch
 run scan_xcheck_cases make check-cases
 run early_link_partition make early-link_partition
-run synth_sesheke_laf make synth-sesheke_laf
+run netlist_sesheke_laf make netlist-sesheke_laf
 run early_sesheke_laf make early-sesheke_laf
 
 finish bench_link_partition
