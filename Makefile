@@ -36,7 +36,7 @@ early-sesheke_laf:
 # the top's netlist alone, for its early sign-off in CI; synth-sesheke_laf also
 # reads it into a database, which needs the placed partition's views
 .PHONY: netlist-sesheke_laf
-netlist-sesheke_laf:
+netlist-sesheke_laf: $(PARTITION_STUB)
 	$(call orfs,sesheke_laf) do-yosys-canonicalize do-yosys
 	mkdir -p build/sesheke_laf/ci
 	cp $(call ORFS_RESULTS,sesheke_laf)/1_2_yosys.v build/sesheke_laf/ci/synth.v
