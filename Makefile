@@ -19,8 +19,12 @@ cases:
 
 bench: bench-link_partition bench-sesheke_laf
 
-bench-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_ONLY) --out build/signoff/bench_$*
+# phony targets skip pattern rules, so each level gets its own
+bench-link_partition:
+	signoff run signoff/link_partition.toml --only $(SIGNOFF_ONLY) --out build/signoff/bench_link_partition
+
+bench-sesheke_laf:
+	signoff run signoff/sesheke_laf.toml --only $(SIGNOFF_ONLY) --out build/signoff/bench_sesheke_laf
 
 .PHONY: test early-link_partition early-sesheke_laf
 

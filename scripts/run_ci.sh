@@ -35,6 +35,18 @@ finish() {
   step_done "$name" $?
 }
 
+# a sign-off step counts only with a verdict line of its own
+verdict() {
+  local name=$1
+  if grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$LOGS/$name.log"; then
+    passed=$((passed + 1))
+    echo "PASS $name-verdict"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name-verdict: no sign-off verdict in $LOGS/$name.log"
+  fi
+}
+
 run() {
   local name=$1
   shift
@@ -53,11 +65,15 @@ run flow_link_partition make ci-flow
 run floorplan_rules_catch make check-floorplan-catch
 run scan_xcheck_cases make check-cases
 run early_link_partition make early-link_partition
+verdict early_link_partition
 run netlist_sesheke_laf make netlist-sesheke_laf
 run early_sesheke_laf make early-sesheke_laf
+verdict early_sesheke_laf
 
 finish bench_link_partition
+verdict bench_link_partition
 finish bench_sesheke_laf
+verdict bench_sesheke_laf
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
