@@ -41,6 +41,8 @@ TOOLS_VERSION = $(shell openroad -version 2>/dev/null | head -1; yosys -V 2>/dev
 TECH_FILES = $(sort $(wildcard $(FLOW)/tech/*))
 STAGE_LIBRARY = $(addprefix $(FLOW)/lib/,setup.tcl laf.tcl scan.tcl tracks.tcl)
 
+FLOORPLAN_SCRIPTS = floorplan.tcl macros.tcl pdn.tcl rows.tcl
+
 PARTITION_VIEWS = $(addprefix $(BUILD)/link_partition/views/link_partition,.lef _slow.lib _typ.lib _fast.lib)
 
 # A stage reruns only when the hash of its inputs changes. The key file is
@@ -62,7 +64,7 @@ $(BUILD)/$(1)/keys/synth.key: $(2) FORCE
 		$$(FLOW)/common.mk $$(FLOW)/$(1)/config.mk $$(TECH_FILES),$$(TOOLS_VERSION))
 
 $(BUILD)/$(1)/keys/floorplan.key: $(BUILD)/$(1)/keys/synth.key $(BUILD)/$(1)/outline.mk $(4) FORCE
-	$$(call write_key,$$< $(BUILD)/$(1)/outline.mk $(4) $$(STAGE_LIBRARY) $$(filter-out %/place.tcl,$$(wildcard $$(FLOW)/$(1)/*.tcl)),floorplan)
+	$$(call write_key,$$< $(BUILD)/$(1)/outline.mk $(4) $$(STAGE_LIBRARY) $$(addprefix $$(FLOW)/$(1)/,$$(FLOORPLAN_SCRIPTS)),floorplan)
 
 $(BUILD)/$(1)/keys/globalplace.key: $(BUILD)/$(1)/keys/floorplan.key FORCE
 	$$(call write_key,$$< $$(FLOW)/$(1)/place.tcl,globalplace)
@@ -145,6 +147,57 @@ $(PARTITION_VIEWS) &: $(BUILD)/link_partition/keys/views.key $(BUILD)/link_parti
 
 .PHONY: views-link_partition
 views-link_partition: $(PARTITION_VIEWS)
+
+# timing report of a stage, both corners, from a session of its own
+timing = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW)/lib/timing.tcl RUN_LOG_NAME_STEM=timing_$(2) \
+	REPORT_DB=$(call ORFS_RESULTS,$(1))/$(3) REPORT_PARASITICS=$(4) REPORT_FILE=$(BUILD)/$(1)/reports/timing_$(2).rpt
+
+# clock tree, routing and finishing, each stage keyed like those before it
+define finish_rules
+$(BUILD)/$(1)/keys/cts.key: $(BUILD)/$(1)/keys/place.key FORCE
+	$$(call write_key,$$< $$(FLOW)/$(1)/cts.tcl $$(FLOW)/$(1)/cts_repair.tcl $$(FLOW)/lib/timing.tcl,cts)
+
+$(BUILD)/$(1)/keys/globalroute.key: $(BUILD)/$(1)/keys/cts.key FORCE
+	$$(call write_key,$$< $$(FLOW)/$(1)/global_route.tcl,globalroute)
+
+$(BUILD)/$(1)/keys/route.key: $(BUILD)/$(1)/keys/globalroute.key FORCE
+	$$(call write_key,$$<,route)
+
+$(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/route.key FORCE
+	$$(call write_key,$$<,final)
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/keys/cts.key $(BUILD)/$(1)/place.done
+	$$(call orfs,$(1)) do-cts
+	$$(call timing,$(1),cts,4_cts.odb,placement)
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=$$(FLOW)/lib/clock_picture.tcl RUN_LOG_NAME_STEM=clock_picture \
+		OR_ARGS=-gui PICTURE_DB=$$(call ORFS_RESULTS,$(1))/4_cts.odb PICTURE_PNG=$$(BUILD)/$(1)/reports/clock_tree.png
+	cp $$< $$@
+
+$(BUILD)/$(1)/globalroute.done: $(BUILD)/$(1)/keys/globalroute.key $(BUILD)/$(1)/cts.done
+	$$(call orfs,$(1)) do-5_1_grt
+	$$(call timing,$(1),globalroute,5_1_grt.odb,global_routing)
+	cp $$< $$@
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/keys/route.key $(BUILD)/$(1)/globalroute.done
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$< $$@
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/route.done
+	$$(call orfs,$(1)) do-finish do-gds
+	$$(call timing,$(1),final,6_final.odb,$$(call ORFS_RESULTS,$(1))/6_final.spef)
+	$$(call picture,$(1),6_final.odb,final)
+	cp $$(call ORFS_RESULTS,$(1))/6_final.odb $$(BUILD)/$(1)/final.odb
+	cp $$(call ORFS_RESULTS,$(1))/6_final.gds $$(BUILD)/$(1)/final.gds
+	cp $$< $$@
+
+.PHONY: cts-$(1) globalroute-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.done
+globalroute-$(1): $(BUILD)/$(1)/globalroute.done
+route-$(1): $(BUILD)/$(1)/route.done
+final-$(1): $(BUILD)/$(1)/final.done
+endef
+
+$(eval $(call finish_rules,link_partition))
 
 # continuous integration: partition to global placement with its checks
 .PHONY: ci-flow

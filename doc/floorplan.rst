@@ -238,11 +238,41 @@ Clocking
 
 ``core_clk`` drives 6,864 flip-flops and 267 clock gates in each partition.
 With the library's fanout limit of 8 that is five levels of buffers below
-the root, so the tree is built with leaf clusters of 8 at most. The SRAM
-clock pins are taken from an early branch, 0.5 to 0.8 ns ahead of the
-registers, so that the read path gains that much and most of the SRAM's
-input hold (0.7 to 1.0 ns at the slow corner) is paid. At placement, with
-ideal clocks, the hold slack into the SRAMs is -0.41 ns. At the top,
+the root, so the tree is built with leaf clusters of 8 at most and a buffer
+every 100 along its trunk. The clock gates of the RTL stay in the tree, and
+each gets a subtree of its own. Where a gated subtree is small, the tree
+builder drives up to 16 leaf buffers from its first buffer, so after the
+tree every clock net with more than 8 loads is split into groups of 8, each
+behind a buffer, which keeps its leaves at one depth.
+
+The SRAM clock pins are taken from an early branch, 0.5 to 0.8 ns ahead of
+the registers at the slow corner, so that the read path gains that much and
+most of the SRAM's input hold (0.7 to 1.0 ns at the slow corner) is paid.
+The four pins are held out of the tree builder's sinks. After the tree, one
+``sg13g2_buf_8`` in the channel, midway between them, drives all four, and
+its input taps a buffer of the register tree that no clock gate precedes.
+The branch buffer and its wire take 0.16 to 0.20 ns at the slow corner, so
+the tap's output must be about 0.8 ns ahead of the registers' mean
+arrival. At placement, with ideal clocks, the hold slack into the SRAMs is
+-0.41 ns.
+
+After the tree the constraints are read again, so that the port delays
+count from the registers' mean arrival. Setup is then repaired in the
+functional mode with the clock-tree margin of the technology set-up
+(0.19 ns), and hold at both corners with the test controls free and a
+margin of 0.03 ns, using the kit's delay cells, which are dont-use
+otherwise.
+
+==========================================  ===========  ===========
+tree figure (placement parasitics)          slow         fast
+==========================================  ===========  ===========
+register clock arrival, mean                2.16 ns      0.89 ns
+spread of the register arrivals             0.36 ns      0.15 ns
+SRAM clock ahead of the registers           0.61 ns      0.26 ns
+tree buffers, all ``sg13g2_buf_8``          2,338
+==========================================  ===========  ===========
+
+At the top,
 ``core_clk`` enters on the west edge and runs as a trunk along the strip to
 the partitions' clock pins, which all lie in their bands, and to the top's
 2,237 registers on the core clock. The trunk is balanced against the

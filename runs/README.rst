@@ -6,11 +6,14 @@ constraints in the working tree at the time, which changed during the day.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 220 ps of
 setup uncertainty, on ideal clocks and placement parasitics. From run 4 on it
 is read in the functional mode as sign-off sees it (``scan_en`` and
-``test_mode`` low). Hold at this stage is that of ideal clocks, before the
-tree and before any hold repair. Overflow is that of a trial global route of
-the placed database (gcells over capacity, all layers). No run has reached
-detailed routing, so there is no DRC count. Area is standard-cell area in
-the placed database, without the macros. Top figures rest on partition views
+``test_mode`` low). Up to run 7, hold is that of ideal clocks, before the
+tree and before any hold repair, and overflow is that of a trial global route
+of the placed database (gcells over capacity, all layers). From run 8 on,
+slack is that of the built tree, hold is the worse of the slow and the fast
+corner, and the parasitics are those of the stage (placement estimate after
+the tree, global routes after global route, extraction after detailed
+route). Area is standard-cell area in
+the stage's database, without the macros. Top figures rest on partition views
 written from a placed partition, so they are estimates.
 
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
@@ -25,6 +28,11 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
 6    partition, N = 24     placement   +0.811    0         -0.391    0         -    833,548      r06_partition_channel.rst
 7    partition, N = 24     placement   +0.811    0         -0.409    0         -    834,383      r07_rebuild.rst
 7    top, N = 24           placement   +0.843    0         +0.229    0         -    254,840      r07_rebuild.rst
+8    partition, N = 24     clock tree  +0.488    0         +0.027    -         -    894,966      r08_partition_clock_tree.rst
+9    partition, N = 24     global      +0.070    0         -0.014    0         -    895,015      r09_partition_global_route.rst
+                           route
+10   partition, N = 24     detailed    +0.312    0         -0.025    0         0    895,298      r10_partition_route.rst
+                           route
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's

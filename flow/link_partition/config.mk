@@ -15,3 +15,21 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+
+# clock tree, held to the library's fanout of 8
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+# ORFS unsets SDC_FILE before the tree stage, which reads the constraints again
+export LEVEL_SDC_FILE = $(SDC_FILE)
+
+# global route
+# The stock repair at global route would time the test controls free and
+# buffer the reset and scan enable trees again, so repair ends with the tree.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# detailed route and finishing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
