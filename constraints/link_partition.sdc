@@ -85,6 +85,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # core_rst_n is asynchronous. Its bound is the partition's share of the reset tree, and its
 # release is met by the two-flop synchronizer rather than by a removal check. The input delay
 # only gives the reset a launching clock, and the bound replaces its setup check.
+# In the shift mode test_mode bypasses the synchronizer and core_rst_n drives
+# every reset pin through the whole reset tree, about 5.5 ns at the slow
+# corner (sign-off, run 10), so its bound there is the partition's share of
+# the 40 ns shift cycle, as for the scan ports.
+if {$mode eq "func"} {
+    set reset_bound 4.7
+} else {
+    set reset_bound 12.6
+}
 set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
-set_max_delay 4.7 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -105,9 +105,17 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 # core_rst_n and hresetn are asynchronous. Each is bounded from its pin to every reset pin that it
 # reaches, those inside the partitions too, and its release is met by the two-flop synchronizers.
 # The input delays only give each reset a launching clock, and the bound replaces their setup check.
+# In the shift mode test_mode bypasses the synchronizers, and each reset drives its reset pins
+# through the whole tree, the partitions' too (5.5 ns inside a partition at the slow corner,
+# sign-off of run 10); the bound there is half the 40 ns shift cycle.
+if {$mode eq "func"} {
+    set reset_bound 7.1
+} else {
+    set reset_bound 20.0
+}
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$hclk_outside 0.0 [get_ports hresetn]
-set_max_delay 7.1 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
 # clock crossings

@@ -144,10 +144,22 @@ top                core_clk period 7.352 less setup margin 0.22    7.1 ns
 partition          7.1 less 1.05 x (port buffer 0.20 + 5 mm 2.00)  4.7 ns
 =================  ==============================================  ==========
 
-Both are rounded down to 0.1 ns.
+Both are rounded down to 0.1 ns. They hold in the functional mode.
 
-The bound covers every reset input that the pin reaches. In the shift mode
-that is every register, through the bypass of ``reset_sync``. Each bound is a
+In the shift mode the pin reaches every register through the bypass of
+``reset_sync``, and with it the whole reset tree, 5.5 ns inside a partition
+at the slow corner (runs, record 11). The shift cycle is 40 ns, so the bound
+there is half of it at the top (20 ns) and, as for the scan ports, 12.6 ns in
+a partition.
+
+=================  ==========  ==========
+level              func        shift
+=================  ==========  ==========
+top                7.1 ns      20.0 ns
+partition          4.7 ns      12.6 ns
+=================  ==========  ==========
+
+Each bound is a
 ``set_max_delay -ignore_clock_latency`` with a hold false path on the same
 port, so the paths stay timed. A zero input delay gives each reset a launching
 clock, so that the timer counts every endpoint it reaches as constrained. The
