@@ -21,8 +21,10 @@ RTL.sesheke_laf ?= $(addprefix $(LAF_ROOT)/,$(filter-out $(PARTITION_UNITS),$(ca
 SDC.link_partition ?= $(LAF_ROOT)/constraints/link_partition.sdc
 SDC.sesheke_laf ?= $(LAF_ROOT)/constraints/sesheke_laf.sdc
 
+# A second argument names another configuration of the level: the stages from
+# the clock tree on read finish.mk, which adds their settings to config.mk.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	DESIGN_CONFIG=$(FLOW)/$(1)/$(or $(2),config).mk WORK_HOME=$(BUILD)/$(1) \
 	LAF_ROOT=$(LAF_ROOT) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(RTL.$(1))" SDC_FILE=$(SDC.$(1)) $(ORFS_EXTRA)
 
@@ -133,67 +135,94 @@ $(PARTITION_STUB): $(RTL.link_partition)
 
 $(BUILD)/link_partition/synth_cells.txt: $(BUILD)/link_partition/synth.done ;
 
-# partition views for the top, one OpenROAD session a corner
-$(BUILD)/link_partition/keys/views.key: $(BUILD)/link_partition/keys/place.key FORCE
+# partition hand-off views for the top, from the routed partition: LEF and
+# a timing view per corner, each corner in an OpenROAD session of its own,
+# since with several loaded the fast view gets the slow clock-to-output;
+# with them the netlist, the extraction per corner and the constraints
+$(BUILD)/link_partition/keys/views.key: $(BUILD)/link_partition/keys/final.key FORCE
 	$(call write_key,$< $(FLOW)/lib/abstract.tcl,views)
 
-$(PARTITION_VIEWS) &: $(BUILD)/link_partition/keys/views.key $(BUILD)/link_partition/place.done
+$(PARTITION_VIEWS) &: $(BUILD)/link_partition/keys/views.key $(BUILD)/link_partition/final.done
 	mkdir -p $(BUILD)/link_partition/views
 	for corner in slow typ fast; do \
-		$(call orfs,link_partition) run RUN_SCRIPT=$(FLOW)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DB=$(call ORFS_RESULTS,link_partition)/3_place.odb \
+		$(call orfs,link_partition,finish) run RUN_SCRIPT=$(FLOW)/lib/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DB=$(call ORFS_RESULTS,link_partition)/6_final.odb \
+			VIEW_SPEF=$(call ORFS_RESULTS,link_partition)/6_final_$$corner.spef \
 			VIEW_DIR=$(BUILD)/link_partition/views SDC_FOR_VIEWS=1 || exit 1; \
+		cp $(call ORFS_RESULTS,link_partition)/6_final_$$corner.spef $(BUILD)/link_partition/views/link_partition_$$corner.spef; \
 	done
+	cp $(call ORFS_RESULTS,link_partition)/6_final.v $(BUILD)/link_partition/views/link_partition.v
+	cp $(SDC.link_partition) $(BUILD)/link_partition/views/link_partition.sdc
 
 .PHONY: views-link_partition
 views-link_partition: $(PARTITION_VIEWS)
 
 # timing report of a stage, both corners, from a session of its own
-timing = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW)/lib/timing.tcl RUN_LOG_NAME_STEM=timing_$(2) \
+timing = $(call orfs,$(1),finish) run RUN_SCRIPT=$(FLOW)/lib/timing.tcl RUN_LOG_NAME_STEM=timing_$(2) \
 	REPORT_DB=$(call ORFS_RESULTS,$(1))/$(3) REPORT_PARASITICS=$(4) REPORT_FILE=$(BUILD)/$(1)/reports/timing_$(2).rpt
+
+# Sign-off takes the slow and fast corners' capacitance as the nominal
+# extraction's times 1.12 and 0.88; the flow's own timing after routing does too.
+SPEF_SCALES = slow 1.12 fast 0.88
+scale_spef = $(PYTHON) $(FLOW)/lib/scale_spef.py $(1).spef 1.12 $(1)_slow.spef && \
+	$(PYTHON) $(FLOW)/lib/scale_spef.py $(1).spef 0.88 $(1)_fast.spef && \
+	$(PYTHON) $(FLOW)/lib/scale_spef.py $(1).spef 1.0 $(1)_typ.spef
 
 # clock tree, routing and finishing, each stage keyed like those before it
 define finish_rules
 $(BUILD)/$(1)/keys/cts.key: $(BUILD)/$(1)/keys/place.key FORCE
-	$$(call write_key,$$< $$(FLOW)/$(1)/cts.tcl $$(FLOW)/$(1)/cts_repair.tcl $$(FLOW)/lib/timing.tcl,cts)
+	$$(call write_key,$$< $$(FLOW)/$(1)/finish.mk $$(FLOW)/$(1)/cts.tcl $$(FLOW)/$(1)/cts_repair.tcl $$(FLOW)/lib/timing.tcl,cts)
 
 $(BUILD)/$(1)/keys/globalroute.key: $(BUILD)/$(1)/keys/cts.key FORCE
-	$$(call write_key,$$< $$(FLOW)/$(1)/global_route.tcl,globalroute)
+	$$(call write_key,$$< $$(FLOW)/$(1)/global_route.tcl $$(FLOW)/lib/grt_unhold.tcl,globalroute)
 
 $(BUILD)/$(1)/keys/route.key: $(BUILD)/$(1)/keys/globalroute.key FORCE
 	$$(call write_key,$$<,route)
 
-$(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/route.key FORCE
+$(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/keys/route.key FORCE
+	$$(call write_key,$$< $$(FLOW)/lib/eco.tcl $$(FLOW)/lib/scale_spef.py,eco)
+
+$(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/eco.key FORCE
 	$$(call write_key,$$<,final)
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/keys/cts.key $(BUILD)/$(1)/place.done
-	$$(call orfs,$(1)) do-cts
+	$$(call orfs,$(1),finish) do-cts
 	$$(call timing,$(1),cts,4_cts.odb,placement)
-	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=$$(FLOW)/lib/clock_picture.tcl RUN_LOG_NAME_STEM=clock_picture \
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1),finish) run RUN_SCRIPT=$$(FLOW)/lib/clock_picture.tcl RUN_LOG_NAME_STEM=clock_picture \
 		OR_ARGS=-gui PICTURE_DB=$$(call ORFS_RESULTS,$(1))/4_cts.odb PICTURE_PNG=$$(BUILD)/$(1)/reports/clock_tree.png
 	cp $$< $$@
 
 $(BUILD)/$(1)/globalroute.done: $(BUILD)/$(1)/keys/globalroute.key $(BUILD)/$(1)/cts.done
-	$$(call orfs,$(1)) do-5_1_grt
+	$$(call orfs,$(1),finish) do-5_1_grt
 	$$(call timing,$(1),globalroute,5_1_grt.odb,global_routing)
 	cp $$< $$@
 
+# the routed database is kept, since the ECO stage replaces 5_route.odb
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/keys/route.key $(BUILD)/$(1)/globalroute.done
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs,$(1),finish) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$(call ORFS_RESULTS,$(1))/5_route.odb $$(BUILD)/$(1)/routed.odb
 	cp $$< $$@
 
-$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/route.done
-	$$(call orfs,$(1)) do-finish do-gds
-	$$(call timing,$(1),final,6_final.odb,$$(call ORFS_RESULTS,$(1))/6_final.spef)
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/keys/eco.key $(BUILD)/$(1)/route.done
+	$$(call orfs,$(1),finish) run RUN_SCRIPT=$$(FLOW)/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_INPUT_DB=$$(BUILD)/$(1)/routed.odb ECO_OUTPUT_DB=$$(call ORFS_RESULTS,$(1))/5_route.odb \
+		ECO_DIR=$$(BUILD)/$(1)/eco SPEF_SCALES="$$(SPEF_SCALES)" PYTHON_BIN=$$(PYTHON)
+	cp $$< $$@
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/eco.done
+	$$(call orfs,$(1),finish) do-finish do-gds
+	$$(call scale_spef,$$(call ORFS_RESULTS,$(1))/6_final)
+	$$(call timing,$(1),final,6_final.odb,$$(call ORFS_RESULTS,$(1))/6_final)
 	$$(call picture,$(1),6_final.odb,final)
 	cp $$(call ORFS_RESULTS,$(1))/6_final.odb $$(BUILD)/$(1)/final.odb
 	cp $$(call ORFS_RESULTS,$(1))/6_final.gds $$(BUILD)/$(1)/final.gds
 	cp $$< $$@
 
-.PHONY: cts-$(1) globalroute-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) globalroute-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.done
 globalroute-$(1): $(BUILD)/$(1)/globalroute.done
 route-$(1): $(BUILD)/$(1)/route.done
+eco-$(1): $(BUILD)/$(1)/eco.done
 final-$(1): $(BUILD)/$(1)/final.done
 endef
 

@@ -3,12 +3,9 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-# one corner in this session, so the RC table takes it from the library
-unset -nocomplain ::env(CORNERS)
-source $::env(LAYER_PARASITICS_FILE)
-
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name link_partition_$corner -cell_name link_partition $::env(VIEW_DIR)/link_partition_$corner.lib
 
 # The partition routes on Metal1 to Metal5 everywhere, so those layers are

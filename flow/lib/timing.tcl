@@ -16,8 +16,9 @@ switch $::env(REPORT_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   default {
+    # the extraction scaled to each corner (flow/lib/scale_spef.py)
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(REPORT_PARASITICS)
+      read_spef -corner $corner $::env(REPORT_PARASITICS)_$corner.spef
     }
   }
 }

@@ -3,6 +3,112 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
 
+# leaves on one side of an SRAM
+# The tree builder clusters sinks and places leaf buffers by straight-line
+# distance, which runs through the SRAMs. A leaf buffer on one side of a
+# macro with sinks on the other routes round its west end: in run 10 a leaf
+# south of u_store1 clocked three channel registers over about 0.9 mm, 280 ps
+# of clock slew at the typical corner against 150. Such a buffer moves to its
+# sinks' side, and sinks left on another side get a buffer of their own there,
+# driven from the same net as the leaf.
+set ::sram_boxes [lmap inst [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist] {box_of_inst $inst}]
+set ::sram_west [tcl::mathfunc::min {*}[lmap box $::sram_boxes {lindex $box 0}]]
+
+# side of a point: west of the SRAMs (reaches every side), or how many SRAMs lie below it
+proc sram_side {x y} {
+  if {$x < $::sram_west - 10.0} {
+    return west
+  }
+  set below 0
+  foreach box $::sram_boxes {
+    if {$y >= [lindex $box 3]} {
+      incr below
+    }
+  }
+  return $below
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [box_of_inst [$iterm getInst]] x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+proc centroid {points} {
+  set n [llength $points]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $n}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $n}]
+  return [list $x $y]
+}
+
+set moved 0
+set sided 0
+foreach inst [[laf_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+    continue
+  }
+  set out_net [[$inst findITerm X] getNet]
+  set in_net [[$inst findITerm A] getNet]
+  if {$out_net eq "NULL" || $in_net eq "NULL"} {
+    continue
+  }
+  # leaves only: nets that reach a register's clock pin
+  set sides {}
+  set leaf 0
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set leaf 1
+    }
+    lassign [iterm_xy $iterm] x y
+    dict lappend sides [sram_side $x $y] [list $x $y $iterm]
+  }
+  set placed_sides [lsearch -all -inline -not [dict keys $sides] west]
+  if {!$leaf || $placed_sides eq {}} {
+    continue
+  }
+  # the side with most sinks keeps the leaf buffer
+  set main [lindex $placed_sides 0]
+  foreach side $placed_sides {
+    if {[llength [dict get $sides $side]] > [llength [dict get $sides $main]]} {
+      set main $side
+    }
+  }
+  lassign [box_of_inst $inst] x0 y0 x1 y1
+  if {[sram_side [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] ni [list $main west]} {
+    lassign [centroid [dict get $sides $main]] x y
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  foreach side $placed_sides {
+    if {$side eq $main} {
+      continue
+    }
+    set group [dict get $sides $side]
+    lassign [centroid $group] x y
+    set buffer [odb::dbInst_create [laf_block] [$inst getMaster] clock_side_$sided]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    set side_net [odb::dbNet_create [laf_block] clock_side_net_$sided]
+    $side_net setSigType CLOCK
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm X] connect $side_net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $side_net
+    }
+    incr sided
+  }
+}
+utl::info FLW 926 "$moved leaf buffers moved to their sinks' side of the SRAMs, $sided added for sinks on another side"
+
 # fanout of 8 on the tree too
 # Where a gated tree is small, the builder drives up to 16 leaf buffers from
 # its first buffer. Those loads are split into groups of 8, in x order, each
@@ -38,7 +144,7 @@ foreach inst [[laf_block] getInsts] {
     set buffer [odb::dbInst_create [laf_block] [$inst getMaster] clock_split_$split]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set group_net [odb::dbNet_create [laf_block] clock_split_$split]
+    set group_net [odb::dbNet_create [laf_block] clock_split_net_$split]
     $group_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $group_net
@@ -56,9 +162,15 @@ estimate_parasitics -placement
 # SRAM branch
 # The SRAM clock pins are clocked 0.5 to 0.8 ns ahead of the registers at the
 # slow corner. The branch taps an ungated buffer of the register tree whose
-# output is that much early, less the branch buffer, nearest the channel.
-set early_from 0.5
-set early_to 0.8
+# output is that much early, less the branch buffer. The branch buffer stands
+# at the channel's west mouth, so that its input wire does not run round the
+# macros, which the placement estimate does not see. Routing took 0.21 ns off
+# the lead in run 10 (0.61 estimated here, 0.40 extracted), so the tap is the
+# one of the eight nearest whose estimate comes closest to 0.72 ns, and at
+# least 0.62.
+set early_from 0.62
+set early_to 0.82
+set early_aim 0.72
 set branch_cell sg13g2_buf_8
 
 proc clock_arrival {pin corner} {
@@ -99,7 +211,7 @@ foreach iterm $::sram_clock_pins {
   lappend pin_xs [expr {($x0 + $x1) / 2}]
   lappend pin_ys [expr {($y0 + $y1) / 2}]
 }
-set branch_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+set branch_x [expr {$::sram_west + 12.0}]
 set branch_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
 
 # candidates, nearest first, whose output is early by the window plus 0.1 to 0.3 ns of branch
@@ -132,21 +244,26 @@ foreach iterm $::sram_clock_pins {
 set sram_pin [[lindex $::sram_clock_pins 0] getInst]
 set sram_pin [$sram_pin getName]/[[[lindex $::sram_clock_pins 0] getMTerm] getName]
 set tap ""
+set best_error 1e9
 foreach candidate [lrange $candidates 0 7] {
   lassign $candidate distance expected inst
   [$branch findITerm A] connect [[$inst findITerm X] getNet]
   estimate_parasitics -placement
   set early [expr {$registers - [clock_arrival $sram_pin slow]}]
   utl::info FLW 922 "tap [$inst getName], [format %.0f $distance] um away and [format %.3f $expected] ns early: SRAM clock [format %.3f $early] ns early"
-  if {$early >= $early_from && $early <= $early_to} {
-    set tap $inst
-    break
-  }
   [$branch findITerm A] disconnect
+  set error [expr {abs($early - $early_aim)}]
+  if {$early >= $early_from && $early <= $early_to && $error < $best_error} {
+    set tap $inst
+    set best_error $error
+  }
 }
 if {$tap eq ""} {
   utl::error FLW 923 "no tree buffer gives the SRAM clock $early_from to $early_to ns early"
 }
+[$branch findITerm A] connect [[$tap findITerm X] getNet]
+estimate_parasitics -placement
+utl::info FLW 927 "SRAM branch taps [$tap getName]"
 global_connect
 
 foreach corner {slow fast} {
@@ -163,7 +280,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # hold, both corners and both modes, with the delay cells freed
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS) -verbose
 set_dont_use $::env(HOLD_BUFFER_CELLS)
 
 detailed_placement

@@ -1,0 +1,29 @@
+# Settings of the clock tree, routing and finishing stages. They are kept
+# out of config.mk, which keys synthesis, so that a change here reruns only
+# the stages from the clock tree on.
+include $(LAF_ROOT)/flow/link_partition/config.mk
+
+# A hold margin of 0.03 ns after the tree left -19 ps at the fast corner at
+# sign-off (run 10).
+export HOLD_MARGIN_CTS = 0.10
+
+# repair on the global routes
+# The placement estimate runs a net in a straight line through the SRAMs,
+# where the global route goes round their west end. In run 10 nets from
+# registers south of u_store1 to its pins in the channel reached 274 fF and
+# 2.4 ns of slew after extraction, none of them seen before routing, so the
+# stock repair on the global routes is on.
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(LAF_ROOT)/flow/lib/grt_unhold.tcl
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+# Sign-off's slow corner read 0.35 ns less setup slack than the flow's final
+# report of run 10 and 0.11 ns less than its global route: its slow
+# extraction is the nominal one with capacitance times 1.12.
+export SETUP_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.08
+
+# ECO on the extracted routed design
+export ECO_ELECTRICAL_MARGIN = 5
+export SETUP_MARGIN_ECO = 0.03
+export HOLD_MARGIN_ECO = 0.03
