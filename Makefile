@@ -1,10 +1,11 @@
 SHELL := bash
 LEVELS := link_partition sesheke_laf
 PYTHON ?= python3
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 -include flow.mk
 include scripts/checks.mk
+include scripts/correlation.mk
 
 .PHONY: lock model-test bench bench-link_partition bench-sesheke_laf cases
 

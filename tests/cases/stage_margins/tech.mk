@@ -1,0 +1,2 @@
+export SETUP_MARGIN_PLACE = 0.34
+export SETUP_MARGIN_CTS = 0.19
