@@ -6,6 +6,7 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 -include flow.mk
 include scripts/checks.mk
 include scripts/correlation.mk
+include scripts/sta.mk
 
 .PHONY: lock model-test bench bench-link_partition bench-sesheke_laf cases
 

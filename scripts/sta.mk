@@ -1,0 +1,64 @@
+STA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+STA_BUILD := $(STA_ROOT)/build/sta
+PYTHON ?= python3
+
+# sign-off output folders of the two levels
+FLAT_TOP ?= $(STA_ROOT)/build/signoff/sesheke_laf
+FLAT_PARTITION ?= $(STA_ROOT)/build/signoff/link_partition
+PARTITION_VIEWS ?= $(STA_ROOT)/build/link_partition/views
+
+FLAT_CASES := $(STA_ROOT)/tests/cases/flat_timing
+CLOCK_CASES := $(STA_ROOT)/tests/cases/clock_report
+
+.PHONY: flat-timing flat-timing-link_partition flat-timing-cases
+.PHONY: clock-report-link_partition clock-report-sesheke_laf clock-report-flat clock-report-cases
+
+flat-timing:
+	$(PYTHON) $(STA_ROOT)/scripts/flat_timing.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION) \
+		--work $(STA_BUILD)/flat_timing
+
+flat-timing-link_partition:
+	$(PYTHON) $(STA_ROOT)/scripts/flat_timing.py --alone --partition $(FLAT_PARTITION) \
+		--work $(STA_BUILD)/flat_timing_link_partition
+
+clock-report-link_partition:
+	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py partition --partition $(FLAT_PARTITION) \
+		--work $(STA_BUILD)/clock_link_partition
+
+clock-report-sesheke_laf:
+	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py views --top $(FLAT_TOP) --views $(PARTITION_VIEWS) \
+		--work $(STA_BUILD)/clock_sesheke_laf
+
+clock-report-flat:
+	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py flat --top $(FLAT_TOP) --partition $(FLAT_PARTITION) \
+		--work $(STA_BUILD)/clock_flat
+
+# The small hierarchy in tests/cases/flat_timing holds two partition
+# instances, so that the partition's SPEF is read under each path. Every bad
+# case must fail with the text given.
+flat-timing-cases:
+	$(PYTHON) $(STA_ROOT)/scripts/flat_timing.py --top $(FLAT_CASES)/top --partition $(FLAT_CASES)/partition \
+		--sdc $(FLAT_CASES)/sesheke_laf.sdc --work $(STA_BUILD)/cases/flat_good
+	$(PYTHON) $(STA_ROOT)/scripts/flat_timing.py --top $(FLAT_CASES)/top --partition $(FLAT_CASES)/wrong_path \
+		--sdc $(FLAT_CASES)/sesheke_laf.sdc --work $(STA_BUILD)/cases/flat_wrong_path \
+		--expect-fail "loaded nets have no parasitics"
+	CASE_PERIOD=0.6 $(PYTHON) $(STA_ROOT)/scripts/flat_timing.py --top $(FLAT_CASES)/top \
+		--partition $(FLAT_CASES)/partition --sdc $(FLAT_CASES)/sesheke_laf.sdc \
+		--work $(STA_BUILD)/cases/flat_short_period --expect-fail "negative setup slack"
+	$(PYTHON) $(STA_ROOT)/scripts/flat_timing.py --top $(FLAT_CASES)/top --partition $(FLAT_CASES)/top \
+		--sdc $(FLAT_CASES)/sesheke_laf.sdc --work $(STA_BUILD)/cases/flat_unlinked \
+		--modes func --corners slow --expect-fail "does not link"
+	$(PYTHON) $(STA_ROOT)/scripts/flat_timing.py --top $(FLAT_CASES)/no_such_top --partition $(FLAT_CASES)/partition \
+		--sdc $(FLAT_CASES)/sesheke_laf.sdc --work $(STA_BUILD)/cases/flat_missing \
+		--modes func --corners slow --expect-fail "missing"
+
+clock-report-cases:
+	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py partition --partition $(FLAT_CASES)/partition \
+		--sdc $(CLOCK_CASES)/link_partition.sdc --work $(STA_BUILD)/cases/clock_good
+	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py flat --top $(FLAT_CASES)/top --partition $(FLAT_CASES)/partition \
+		--sdc $(FLAT_CASES)/sesheke_laf.sdc --clocks core_clk --work $(STA_BUILD)/cases/clock_flat
+	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py partition --partition $(CLOCK_CASES)/late_register \
+		--sdc $(CLOCK_CASES)/link_partition.sdc --work $(STA_BUILD)/cases/clock_late_register \
+		--expect-fail "lie beyond their limit"
+	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py partition --partition $(CLOCK_CASES)/no_such_partition \
+		--work $(STA_BUILD)/cases/clock_missing --corners typ --expect-fail "missing"
