@@ -33,6 +33,10 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
                            route
 10   partition, N = 24     detailed    +0.312    0         -0.025    0         0    895,298      r10_partition_route.rst
                            route
+11   partition, N = 24     sign-off    -0.041    -0.101    -0.019    -         0    895,298      r11_partition_signoff.rst
+                           of run 10
+11   partition, N = 24     global      +0.322    0         +0.092    0         -    -            r11_partition_signoff.rst
+                           route
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
