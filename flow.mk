@@ -63,7 +63,7 @@ FORCE:
 define level_rules
 $(BUILD)/$(1)/keys/synth.key: $(2) FORCE
 	$$(call write_key,$$(LAF_ROOT)/designs/$(1).json $$(RTL.$(1)) $$(SDC.$(1)) \
-		$$(FLOW)/common.mk $$(FLOW)/$(1)/config.mk $$(TECH_FILES),$$(TOOLS_VERSION))
+		$$(FLOW)/common.mk $$(FLOW)/$(1)/config.mk $$(TECH_FILES) $$(SYNTH_INPUTS.$(1)),$$(TOOLS_VERSION))
 
 $(BUILD)/$(1)/keys/floorplan.key: $(BUILD)/$(1)/keys/synth.key $(BUILD)/$(1)/outline.mk $(4) FORCE
 	$$(call write_key,$$< $(BUILD)/$(1)/outline.mk $(4) $$(STAGE_LIBRARY) $$(addprefix $$(FLOW)/$(1)/,$$(FLOORPLAN_SCRIPTS)),floorplan)
@@ -124,7 +124,12 @@ check-$(1): $(BUILD)/$(1)/place.done
 endef
 
 $(eval $(call level_rules,link_partition,,$(BUILD)/link_partition/synth_cells.txt,))
-$(eval $(call level_rules,sesheke_laf,$(PARTITION_STUB),$(BUILD)/link_partition/views/link_partition.lef,$(PARTITION_VIEWS)))
+# the views that the top reads; another set may be named for a trial
+TOP_VIEWS ?= $(PARTITION_VIEWS)
+# Synthesis writes the database that the floorplan starts from, with the
+# partition's LEF in it, so a new LEF reruns synthesis too.
+SYNTH_INPUTS.sesheke_laf = $(firstword $(TOP_VIEWS))
+$(eval $(call level_rules,sesheke_laf,$(PARTITION_STUB) $(SYNTH_INPUTS.sesheke_laf),$(firstword $(TOP_VIEWS)),$(TOP_VIEWS)))
 
 $(PARTITION_STUB): $(RTL.link_partition)
 	mkdir -p $(dir $@)
@@ -177,13 +182,10 @@ $(BUILD)/$(1)/keys/globalroute.key: $(BUILD)/$(1)/keys/cts.key FORCE
 	$$(call write_key,$$< $$(FLOW)/$(1)/global_route.tcl $$(FLOW)/lib/grt_unhold.tcl,globalroute)
 
 $(BUILD)/$(1)/keys/route.key: $(BUILD)/$(1)/keys/globalroute.key FORCE
-	$$(call write_key,$$<,route)
+	$$(call write_key,$$< $$(FLOW)/lib/eco.tcl $$(FLOW)/lib/scale_spef.py,route)
 
-$(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/keys/route.key FORCE
-	$$(call write_key,$$< $$(FLOW)/lib/eco.tcl $$(FLOW)/lib/scale_spef.py,eco)
-
-$(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/eco.key FORCE
-	$$(call write_key,$$<,final)
+$(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/route.key $(FINAL_INPUTS.$(1)) FORCE
+	$$(call write_key,$$< $(FINAL_INPUTS.$(1)),final)
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/keys/cts.key $(BUILD)/$(1)/place.done
 	$$(call orfs,$(1),finish) do-cts
@@ -197,19 +199,12 @@ $(BUILD)/$(1)/globalroute.done: $(BUILD)/$(1)/keys/globalroute.key $(BUILD)/$(1)
 	$$(call timing,$(1),globalroute,5_1_grt.odb,global_routing)
 	cp $$< $$@
 
-# the routed database is kept, since the ECO stage replaces 5_route.odb
+# detailed route, with the ECO on the extracted design at its end (eco.tcl)
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/keys/route.key $(BUILD)/$(1)/globalroute.done
 	$$(call orfs,$(1),finish) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $$(call ORFS_RESULTS,$(1))/5_route.odb $$(BUILD)/$(1)/routed.odb
 	cp $$< $$@
 
-$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/keys/eco.key $(BUILD)/$(1)/route.done
-	$$(call orfs,$(1),finish) run RUN_SCRIPT=$$(FLOW)/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_INPUT_DB=$$(BUILD)/$(1)/routed.odb ECO_OUTPUT_DB=$$(call ORFS_RESULTS,$(1))/5_route.odb \
-		ECO_DIR=$$(BUILD)/$(1)/eco SPEF_SCALES="$$(SPEF_SCALES)" PYTHON_BIN=$$(PYTHON)
-	cp $$< $$@
-
-$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/eco.done
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/route.done
 	$$(call orfs,$(1),finish) do-finish do-gds
 	$$(call scale_spef,$$(call ORFS_RESULTS,$(1))/6_final)
 	$$(call timing,$(1),final,6_final.odb,$$(call ORFS_RESULTS,$(1))/6_final)
@@ -218,15 +213,18 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/eco.done
 	cp $$(call ORFS_RESULTS,$(1))/6_final.gds $$(BUILD)/$(1)/final.gds
 	cp $$< $$@
 
-.PHONY: cts-$(1) globalroute-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: cts-$(1) globalroute-$(1) route-$(1) final-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.done
 globalroute-$(1): $(BUILD)/$(1)/globalroute.done
 route-$(1): $(BUILD)/$(1)/route.done
-eco-$(1): $(BUILD)/$(1)/eco.done
 final-$(1): $(BUILD)/$(1)/final.done
 endef
 
+# the top merges the routed partition's layout into its GDS
+FINAL_INPUTS.sesheke_laf = $(BUILD)/link_partition/final.gds
+
 $(eval $(call finish_rules,link_partition))
+$(eval $(call finish_rules,sesheke_laf))
 
 # continuous integration: partition to global placement with its checks
 .PHONY: ci-flow

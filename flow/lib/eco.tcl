@@ -1,25 +1,17 @@
-# ECO on the routed database
-# The routed design is extracted, its capacitance scaled to the slow and fast
-# corners as sign-off scales it, and slew, capacitance, setup and hold are
-# repaired on those parasitics. Only new and resized cells move; every net
-# whose cells or pins changed loses its wires and is routed again. The
-# result replaces the routed database that finishing reads.
+# ECO on the routed design, at the end of the detailed-route step
+# It runs in the router's own session. A detailed_route in a new session on
+# the routed database (run 12) read none of the existing wires: it saw
+# 530,000 shorts and spacing errors and stopped on wires that it read as
+# non-orthogonal (DRT-1010). In the session that routed them, the router
+# takes the changed nets incrementally, as it does for antenna repair.
 source $::env(LAF_ROOT)/flow/lib/laf.tcl
 
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(ECO_INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
-source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-set_thread_count $::env(NUM_CORES)
 file mkdir $::env(ECO_DIR)
 
+# extraction, scaled to each corner as sign-off scales it
 proc extract_corners {tag} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -49,35 +41,15 @@ proc slack_line {tag} {
   utl::info FLW 940 "$tag: [join $words {, }]; $slews slew and $caps capacitance violations"
 }
 
-# a net's cells and pins, to find what the repairs touched
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 extract_corners before
 slack_line before
 
-remove_fillers
-set signatures [dict create]
 set old_insts [dict create]
-foreach net [[laf_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set signatures [$net getName] [net_signature $net]
-}
 foreach inst [[laf_block] getInsts] {
   dict set old_insts [$inst getName] [[$inst getMaster] getName]
 }
 
+# repairs on the extracted parasitics
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -102,37 +74,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-set touched 0
-foreach net [[laf_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-utl::info FLW 941 "[expr {[llength [[laf_block] getInsts]] - [dict size $old_insts]}] cells added, $touched nets to route again"
+utl::info FLW 941 "[expr {[llength [[laf_block] getInsts]] - [dict size $old_insts]}] cells added by the ECO"
 
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route {*}$::all_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route {*}$::all_args
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 extract_corners after
 slack_line after
-write_db $::env(ECO_OUTPUT_DB)

@@ -44,9 +44,14 @@ foreach corner $::env(CORNERS) {
     set vertex [lindex [[get_pins $pin] vertices] 0]
     lappend sram_times [expr {1e9 * [dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk $corner]}]
   }
-  set sram [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]
-  puts $report [format "clock %-5s registers %d mean %.3f from %.3f to %.3f spread %.3f sram %.3f ahead %.3f" \
-    $corner [llength $times] $mean $earliest $latest [expr {$latest - $earliest}] $sram [expr {$mean - $sram}]]
+  set line [format "clock %-5s registers %d mean %.3f from %.3f to %.3f spread %.3f" \
+    $corner [llength $times] $mean $earliest $latest [expr {$latest - $earliest}]]
+  # the top holds no SRAM
+  if {[llength $sram_times] > 0} {
+    set sram [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]
+    append line [format " sram %.3f ahead %.3f" $sram [expr {$mean - $sram}]]
+  }
+  puts $report $line
 }
 
 # slack in the functional mode, and hold with the test controls free as the flow repairs it
