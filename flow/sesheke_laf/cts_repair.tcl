@@ -1,0 +1,106 @@
+# constraints again, now on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+
+# fanout of 8 on the tree too
+# Where a gated tree is small, the builder can drive up to 16 leaf buffers
+# from its first buffer. Those loads are split into groups of 8, in x order,
+# each group behind a buffer of its own.
+set max_fanout $::env(MAX_FANOUT)
+set split 0
+foreach inst [[laf_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set buffer [odb::dbInst_create [laf_block] [$inst getMaster] clock_split_$split]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create [laf_block] clock_split_net_$split]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr split
+  }
+}
+utl::info FLW 925 "$split buffers added where the tree exceeded a fanout of $max_fanout"
+estimate_parasitics -placement
+
+# partitions against the top's registers
+# A partition's registers are clocked later than its pin by the insertion
+# delay of its view. Sign-off holds the registers on port paths, partitions
+# included, to 500 ps of the mean, so a tree that leaves a partition further
+# off stops here.
+proc view_insertion {corner} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *link_partition* [file tail $lib]]} {
+      set handle [open $lib]
+      set text [read $handle]
+      close $handle
+      set pin [string range $text [string first {pin("core_clk")} $text] end]
+      regexp {max_clock_tree_path[^v]*values\("([0-9.]+)"} $pin -> insertion
+      return $insertion
+    }
+  }
+}
+
+set worst 0.0
+foreach corner $::env(CORNERS) {
+  set mean [mean_clock_arrival core_clk $corner]
+  set insertion [view_insertion $corner]
+  set words {}
+  foreach partition [insts_of_master link_partition] {
+    set vertex [lindex [[get_pins [$partition getName]/core_clk] vertices] 0]
+    set pin [expr {1e9 * [dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk $corner]}]
+    set offset [expr {$pin + $insertion - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    lappend words [format "%s %+.3f" [$partition getName] $offset]
+  }
+  utl::info FLW 933 "$corner: registers at [format %.3f $mean] ns, partitions against them [join $words {, }]"
+}
+if {$worst > 0.5} {
+  utl::error FLW 934 "a partition's registers are [format %.3f $worst] ns from the top's"
+}
+
+# setup, in the functional mode as sign-off times it
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_CTS) -repair_tns 100 -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# hold, both corners and both modes, with the delay cells freed
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS) -verbose
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+
+detailed_placement
+check_placement -verbose
+
+# cells added by the split and repair need their supply pins joined too
+global_connect
