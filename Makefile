@@ -7,6 +7,7 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 include scripts/checks.mk
 include scripts/correlation.mk
 include scripts/sta.mk
+include scripts/antenna.mk
 
 .PHONY: lock model-test bench bench-link_partition bench-sesheke_laf cases
 
@@ -46,3 +47,9 @@ netlist-sesheke_laf: $(PARTITION_STUB)
 	$(call orfs,sesheke_laf) do-yosys-canonicalize do-yosys
 	mkdir -p build/sesheke_laf/ci
 	cp $(call ORFS_RESULTS,sesheke_laf)/1_2_yosys.v build/sesheke_laf/ci/synth.v
+
+# every level from its sources to GDS, the sign-off command whole at each
+# level, and the project's own checks; the result goes to runs/
+.PHONY: signoff
+signoff: final-link_partition views-link_partition final-sesheke_laf
+	scripts/signoff_all.sh
