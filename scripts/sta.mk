@@ -5,7 +5,7 @@ PYTHON ?= python3
 # sign-off output folders of the two levels
 FLAT_TOP ?= $(STA_ROOT)/build/signoff/sesheke_laf
 FLAT_PARTITION ?= $(STA_ROOT)/build/signoff/link_partition
-PARTITION_VIEWS ?= $(STA_ROOT)/build/link_partition/views
+STA_VIEWS ?= $(STA_ROOT)/build/link_partition/views
 
 FLAT_CASES := $(STA_ROOT)/tests/cases/flat_timing
 CLOCK_CASES := $(STA_ROOT)/tests/cases/clock_report
@@ -26,7 +26,7 @@ clock-report-link_partition:
 		--work $(STA_BUILD)/clock_link_partition
 
 clock-report-sesheke_laf:
-	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py views --top $(FLAT_TOP) --views $(PARTITION_VIEWS) \
+	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py views --top $(FLAT_TOP) --views $(STA_VIEWS) \
 		--work $(STA_BUILD)/clock_sesheke_laf
 
 clock-report-flat:
