@@ -472,3 +472,22 @@ AHB-Lite master, and a scoreboard. Its assertions cover the store's
 invariants: no word is read at the edge at which it is written, no retiming
 entry or packing byte is overwritten before it is used, and every frame
 reaches the map exactly d crossings after its tag.
+
+Design freeze
+-------------
+
+The RTL is frozen as of the first pass through layout at both levels. That
+pass called for no RTL change, so the frozen RTL is that of commit 4fa8a0a.
+From here on an RTL change needs a reason from a report, a review finding
+or a failing test, and the change is recorded with that reason.
+
+The freeze fixes the outlines derived in the implementation plan (sections
+Partition floorplan and Top floorplan):
+
+==================  ======================  ======================================
+level               outline (um)            derived from
+==================  ======================  ======================================
+``link_partition``  1209.60 x 1451.52       cell area at 24 links, 52% utilization,
+                                            1.2:1
+``sesheke_laf``     4989.60 x 1663.20       partition row, channels, keep-out, 3:1
+==================  ======================  ======================================

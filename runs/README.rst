@@ -37,8 +37,23 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
                            of run 10
 11   partition, N = 24     global      +0.322    0         +0.092    0         -    -            r11_partition_signoff.rst
                            route
+12   partition, N = 24     detailed    -0.114    -0.164    +0.068    0         0    903,705      r12_partition_route_eco.rst
+                           route
+12   partition, N = 24     ECO in the  -0.333    -         +0.068    -         0    -            r12_partition_route_eco.rst
+                           router
+13   top, N = 24           global      -0.616    -3.006    -0.006    53        -    -            r13_top_route.rst
+                           route
+13   top, N = 24           detailed    -2.407    -43.827   -0.048    -         0    -            r13_top_route.rst
+                           route
+14   partition, N = 24     sign-off    -0.114    -0.164    +0.068    -         0    903,705      r14_signoff.rst
+                           of run 12
+14   top, N = 24           sign-off    -2.407    -44.150   -0.048    -         0    -            r14_signoff.rst
+                           of run 13
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
 own mode, with the test controls free, which is what made the fix of run 4.
-Run 2's area is the synthesized logic and buffers.
+Run 2's area is the synthesized logic and buffers. Run 12's detailed-route
+row is the layout without the ECO, which was kept; its slack is read on
+extraction scaled as sign-off scales it. Run 13's top rests on the views
+of that layout, and its overflow is gcells over capacity by one.
