@@ -134,9 +134,14 @@ flat timing, both levels      fail    -2.407 ns setup slow, -0.048 ns hold fast,
                                       modes; 4 partition instances, 240,898 leaf cells
 layer RC correlation          fail    6.1% of 4,355 nets within 10%, table 26% low
 stage margins                 fail    62 endpoints over 100 ps after routing
-strict antenna deck           open    started on the top GDS, not finished when this
-                                      record was written
+strict antenna deck           fail    1,033 items over 220 on 223 gates, worst ratio
+                                      4,141; 126 more between 200 and 220 accepted
 ============================  ======  ==================================================
+
+The strict antenna deck took 45 minutes on the top's GDS. All of its
+violations are on gates of the top's own cells, where the sign-off
+command's antenna check finds 94 nets over the rule; the top had no antenna
+repair (run 13).
 
 The clock report first stopped on an argument list: its make variable for
 the views folder had the name of the flow's list of view files. It was
