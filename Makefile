@@ -50,6 +50,12 @@ netlist-sesheke_laf: $(PARTITION_STUB)
 
 # every level from its sources to GDS, the sign-off command whole at each
 # level, and the project's own checks; the result goes to runs/
-.PHONY: signoff
-signoff: final-link_partition views-link_partition final-sesheke_laf
-	scripts/signoff_all.sh
+.PHONY: signoff signoff-link_partition
+signoff: signoff-link_partition final-sesheke_laf
+	SIGNOFF_DONE=link_partition scripts/signoff_all.sh
+
+# the partition's sign-off runs beside the top's layout under make -j, and
+# signoff_all.sh judges its verdict with the top's
+signoff-link_partition: final-link_partition views-link_partition
+	mkdir -p build/signoff_all
+	signoff run signoff/link_partition.toml --record > build/signoff_all/signoff_link_partition.log 2>&1 || true

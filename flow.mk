@@ -2,8 +2,8 @@ LAF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(LAF_ROOT)/build
 FLOW := $(LAF_ROOT)/flow
 
-# Runs repeat exactly only at a fixed thread count, so every OpenROAD step gets six.
-NUM_CORES := 6
+# Runs repeat exactly only at a fixed thread count, so every OpenROAD step gets eight.
+NUM_CORES := 8
 
 PYTHON ?= python3
 ORFS_RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base

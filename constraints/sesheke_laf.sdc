@@ -127,3 +127,14 @@ set_max_delay 7.1 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_max_delay 7.1 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# register read path
+# command_addr is loaded only in IDLE, and ack_rdata only from EXEC or PART, three or more cycles
+# later (assertion command_held in core_regs). The address selects one of 18 mask words spread
+# along the strip, so the read path gets two cycles, with its hold check at the launching edge.
+if {$mode eq "func"} {
+    set read_address [get_cells u_regs/command_addr*]
+    set read_data [get_cells u_regs/ack_rdata*]
+    set_multicycle_path -setup 2 -from $read_address -to $read_data
+    set_multicycle_path -hold 1 -from $read_address -to $read_data
+}

@@ -507,4 +507,15 @@ partition assertions   Sign-off's gate-level simulation of the top      none: th
                        frame aligner, delay line and frame store now
                        hold from the first reset on, and not during
                        reset.
+read path assertion    The top missed setup by 0.294 ns at sign-off     none: the assertion is for
+                       (run 16) on the register read path, from         simulation only
+                       ``command_addr`` through the mask readback to
+                       ``ack_rdata``, and lost 0.30 to 0.58 ns there
+                       between global route and extraction. The path
+                       is given two cycles in the SDC, since the
+                       command is loaded in IDLE and answered from
+                       EXEC or PART at least three cycles later. The
+                       assertion ``command_held`` in ``core_regs``
+                       checks that the address has held for the two
+                       cycles before every answer.
 =====================  ===============================================  ===============================

@@ -237,4 +237,18 @@ module core_regs
     end
   end
 
+`ifndef SYNTHESIS
+  // State is undefined until the first reset, so the check starts there.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  // The SDC gives the read path from command_addr to ack_rdata two cycles. The address is loaded
+  // in IDLE only and answered from EXEC or PART, so it must have held since the edge before last.
+  command_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    answer |-> $stable(command_addr) && $past($stable(command_addr)));
+`endif
+
 endmodule

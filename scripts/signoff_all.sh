@@ -27,9 +27,12 @@ pending_own() {
   [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
 }
 
+# levels named in SIGNOFF_DONE were signed off by make already, into the same log
 for level in link_partition sesheke_laf; do
   log=$LOGS/signoff_$level.log
-  signoff run signoff/$level.toml --record >"$log" 2>&1
+  if [[ " ${SIGNOFF_DONE:-} " != *" $level "* ]]; then
+    signoff run signoff/$level.toml --record >"$log" 2>&1
+  fi
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log" | tail -1)
   [ -n "$verdict" ] || verdict="no verdict line (see $log)"
   rows+=("sign-off $level|$verdict")

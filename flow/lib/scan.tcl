@@ -126,8 +126,30 @@ proc disconnect_port {name} {
   }
 }
 
-# Port buffering runs before the chains exist, so each chain's output gets
-# its buffer here, beside the pin.
+proc place_beside_port {inst port} {
+  set pin [[[laf_block] findBTerm $port] getBBox]
+  lassign [core_box] x0 y0 x1 y1
+  set x [expr {min(max([microns [$pin xMin]], $x0), $x1 - 10.0)}]
+  set y [expr {min(max([microns [$pin yMin]], $y0), $y1 - 10.0)}]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Port buffering runs before the chains exist, so each chain's ports get
+# their buffers here, beside the pins. The input buffer is kept from the
+# repair's buffer removal, which left one chain input of run 16 bare.
+proc buffer_input {port} {
+  set block [laf_block]
+  set name input_[string map {\[ _ \] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  [$buffer findITerm A] connect [port_net $port]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
+  place_beside_port $buffer $port
+  return $net
+}
+
 proc buffer_output {port net} {
   set block [laf_block]
   if {[$block findNet $port] ne "NULL"} {
@@ -139,13 +161,7 @@ proc buffer_output {port net} {
   set wire [odb::dbNet_create $block $port]
   [$block findBTerm $port] connect $wire
   [$buffer findITerm X] connect $wire
-
-  set pin [[$block findBTerm $port] getBBox]
-  lassign [core_box] x0 y0 x1 y1
-  set x [expr {min(max([microns [$pin xMin]], $x0), $x1 - 10.0)}]
-  set y [expr {min(max([microns [$pin yMin]], $y0), $y1 - 10.0)}]
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
+  place_beside_port $buffer $port
 }
 
 # A first synchroniser stage may not end a chain, since its capture is
@@ -159,7 +175,7 @@ proc stitch_chain {scan_in scan_out flops} {
   if {[is_first_sync_stage $last]} {
     set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
   }
-  set source [port_net $scan_in]
+  set source [buffer_input $scan_in]
   foreach flop $flops {
     [$flop findITerm SCD] connect $source
     set source [[$flop findITerm Q] getNet]

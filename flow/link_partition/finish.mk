@@ -15,7 +15,11 @@ export HOLD_MARGIN_CTS = 0.10
 # stock repair on the global routes is on.
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(LAF_ROOT)/flow/lib/grt_unhold.tcl
-export SLEW_MARGIN = 15
+# The SRAM data inputs' slews read up to 20% higher after extraction than
+# on their global routes, three of them over the macro's 0.595 ns (run 16),
+# so the repair keeps 30% in hand. The margin applies to every pin, and
+# binds mostly at the macros' inputs, whose limit is the lowest.
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 15
 # Sign-off's slow corner read 0.35 ns less setup slack than the flow's final
 # report of run 10 and 0.11 ns less than its global route: its slow

@@ -52,6 +52,150 @@ foreach inst [[laf_block] getInsts] {
 utl::info FLW 925 "$split buffers added where the tree exceeded a fanout of $max_fanout"
 estimate_parasitics -placement
 
+# long leaves
+# The register tree's sink region is a strip forty times wider than high,
+# and the builder splits it across as often as along, so a leaf buffer can
+# drive sinks far along the strip (run 16: 1.8 mm to u_timer/xing_rephase[3],
+# 640 ps of clock slew at the typical corner). Such a sink moves to the
+# nearest leaf buffer of the same tree that has room for it, which has the
+# same depth and a balanced arrival.
+set reach [expr {400.0 * [[laf_block] getDbUnitsPerMicron]}]
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_tree_buffer {iterm} {
+  expr {$iterm ne "" && [[[$iterm getInst] getMaster] getName] in $::env(CTS_BUF_LIST)}
+}
+
+# the builder names its own nets clknet_*, below the net it was given
+proc tree_root {net} {
+  while {[string match clknet_* [$net getName]]} {
+    set driver [clock_driver $net]
+    if {![is_tree_buffer $driver]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && [$master getName] ni $::env(CTS_BUF_LIST)} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set leaves {}
+foreach net [[laf_block] getNets] {
+  set driver [clock_driver $net]
+  if {[$net getSigType] ne "CLOCK" || ![is_tree_buffer $driver] || [llength [leaf_sinks $net]] == 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  dict set leaves [$net getName] [list $net [tree_root $net] $x $y \
+    [expr {[llength [$net getITerms]] - 1}]]
+}
+
+set moved 0
+dict for {name leaf} $leaves {
+  lassign $leaf net root dx dy
+  foreach sink [leaf_sinks $net] {
+    lassign [$sink getAvgXY] found x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set best ""
+    dict for {other candidate} $leaves {
+      lassign $candidate other_net other_root ox oy loads
+      set d [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$other ne $name && $other_root eq $root && $loads < $max_fanout && $d < $distance} {
+        set best $other
+        set distance $d
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set target [dict get $leaves $best]
+    $sink disconnect
+    $sink connect [lindex $target 0]
+    dict set leaves $best [lreplace $target 4 4 [expr {[lindex $target 4] + 1}]]
+    incr moved
+  }
+}
+utl::info FLW 926 "$moved clock sinks moved to a nearer leaf buffer of their tree"
+
+# Sinks with no such buffer near them are grouped along the strip, and each
+# group gets a buffer at its centre, fed through a repeater every 400 um.
+set added 0
+proc add_clock_buffer {source x y} {
+  upvar added added
+  set buffer [odb::dbInst_create [laf_block] [[ord::get_db] findMaster sg13g2_buf_8] clock_leaf_$added]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create [laf_block] clock_leaf_net_$added]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $output
+  incr added
+  return $output
+}
+
+dict for {name leaf} $leaves {
+  lassign $leaf net root dx dy
+  set far {}
+  foreach sink [leaf_sinks $net] {
+    lassign [$sink getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach} {
+      lappend far [list $x $y $sink]
+    }
+  }
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 0 $far] {
+    if {[llength $group] > 0 && ([lindex $sink 0] - [lindex $group 0 0] > $reach
+        || [llength $group] >= $max_fanout)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  if {[llength $group] > 0} {
+    lappend groups $group
+  }
+  foreach group $groups {
+    set gx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group])}]
+    set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+    set hops [expr {int((abs($gx - $dx) + abs($gy - $dy)) / $reach)}]
+    set source $net
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set fraction [expr {double($hop) / ($hops + 1)}]
+      set source [add_clock_buffer $source [expr {$dx + ($gx - $dx) * $fraction}] \
+        [expr {$dy + ($gy - $dy) * $fraction}]]
+    }
+    set source [add_clock_buffer $source $gx $gy]
+    foreach sink $group {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $source
+    }
+  }
+}
+utl::info FLW 927 "$added buffers added for sinks far from every leaf buffer"
+estimate_parasitics -placement
+
 # partitions against the top's registers
 # A partition's registers are clocked later than its pin by the insertion
 # delay of its view. Sign-off holds the registers on port paths, partitions

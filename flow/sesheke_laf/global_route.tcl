@@ -61,17 +61,6 @@ check_placement -verbose
 # (grt_unhold.tcl). Shift-mode hold was repaired after the tree.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# congestion at the partitions' north edge
-# Each incremental global route of the stage would stop on the 53 gcells
-# that overflow by one, since every call resets the option, so every call
-# allows congestion.
-if {[info commands laf_global_route] eq ""} {
-  rename global_route laf_global_route
-  proc global_route {args} {
-    laf_global_route {*}$args -allow_congestion
-  }
-}
-
 # Long-wire buffers of the repair can land over a partition, where no row
 # lies within the legalizer's default reach (DPL-0036, run 13). The limit
 # covers half a partition's width and its height.
