@@ -15,6 +15,30 @@ class CorrelationError(Exception):
     pass
 
 
+def main_layer(net):
+    return max(net["layers"], key=net["layers"].get)
+
+
+def via_density(net):
+    return 100.0 * net["vias"] / net["length"]
+
+
+def beside(net, low, high):
+    return "beside" in net and low <= net["beside"] < high
+
+
+CLASSES = [
+    ("next track", [("under 30%", lambda net: beside(net, 0.0, 0.3)), ("30 to 50%", lambda net: beside(net, 0.3, 0.5)),
+                    ("50 to 70%", lambda net: beside(net, 0.5, 0.7)), ("70% up", lambda net: beside(net, 0.7, 2.0))]),
+    ("layer", [(f"mostly {layer}", lambda net, layer=layer: main_layer(net) == layer)
+               for layer in ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")]),
+    ("vias", [("under 4/100um", lambda net: via_density(net) < 4), ("4 to 8/100um", lambda net: 4 <= via_density(net) < 8),
+              ("8/100um up", lambda net: via_density(net) >= 8)]),
+    ("length", [("100 to 250 um", lambda net: net["length"] < 250), ("250 to 500 um", lambda net: 250 <= net["length"] < 500),
+                ("500 um up", lambda net: net["length"] >= 500)]),
+]
+
+
 def key(name):
     return name.replace("\\", "")
 
@@ -51,12 +75,24 @@ def tcl_dict(text):
     return dict(zip(words[0::2], words[1::2]))
 
 
-def read_layer_table(path):
+def level_tables(text):
+    found = re.search(r"^set level_rc \{", text, re.M)
+    return tcl_dict(tcl_words(text[found.end() - 1:])[0]) if found else {}
+
+
+def read_layer_table(path, level=None):
     text = open(path).read()
     found = re.search(r"^set layer_rc \{", text, re.M)
     if not found:
         raise CorrelationError(f"{path}: no 'set layer_rc'")
     body = tcl_words(text[found.end() - 1:])[0]
+
+    # a level with its own table in level_rc reads that one, as the flow does
+    own = level_tables(text)
+    if level in own:
+        body = tcl_dict(own[level]).get("layer_rc")
+        if body is None:
+            raise CorrelationError(f"{path}: level {level} has no layer_rc")
     table = {}
     for corner, layers in tcl_dict(body).items():
         table[corner] = {}
@@ -75,9 +111,9 @@ def read_wires(path):
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5:
-                raise CorrelationError(f"{path}:{number}: not five fields")
-            name, kind, total, vias, layers = fields
+            if len(fields) not in (5, 7):
+                raise CorrelationError(f"{path}:{number}: not five or seven fields")
+            name, kind, total, vias, layers = fields[:5]
             lengths = {}
             for item in filter(None, layers.split(",")):
                 layer, _, length = item.partition("=")
@@ -86,6 +122,9 @@ def read_wires(path):
                 raise CorrelationError(f"{path}:{number}: two nets read as {key(name)}")
             nets[key(name)] = {"name": name, "kind": kind, "length": float(total),
                                "vias": int(vias), "layers": lengths}
+            if len(fields) == 7:
+                preferred, beside = float(fields[5]), float(fields[6])
+                nets[key(name)]["beside"] = beside / preferred if preferred > 0 else 0.0
     if not nets:
         raise CorrelationError(f"{path}: no routed nets")
     return nets
@@ -179,6 +218,15 @@ def judge(corner, factor, table, nets, extracted, report):
         print(f"  {kind.lower():6s} nets {len(picked):6d}, within {inside / len(picked):.1%},"
               f" mean {statistics.mean(picked):+.1%}", file=report)
 
+    print("  by class (nets, within, mean error)", file=report)
+    for label, classes in CLASSES:
+        for name_of_class, test in classes:
+            picked = [error for error, name, _, _ in rows if test(nets[name])]
+            if picked:
+                inside = sum(abs(error) <= TOLERANCE for error in picked)
+                print(f"    {label:10s} {name_of_class:14s} {len(picked):6d} {inside / len(picked):6.1%}"
+                      f" {statistics.mean(picked):+6.1%}", file=report)
+
     print("  distribution of table / extraction - 1", file=report)
     edges = [-float("inf")] + BINS + [float("inf")]
     for low, high in zip(edges, edges[1:]):
@@ -225,7 +273,8 @@ def main():
 
     failures = []
     try:
-        table = read_layer_table(arguments.layer_table)
+        table = read_layer_table(arguments.layer_table, arguments.level)
+        source = arguments.level if arguments.level in level_tables(open(arguments.layer_table).read()) else "default"
         routed = read_wires(arguments.wires)
         extracted = read_spef(arguments.spef)
         nets = {name: net for name, net in routed.items() if net["length"] > MIN_LENGTH_UM}
@@ -243,7 +292,7 @@ def main():
         with open(arguments.report, "w") as report:
             print(f"{arguments.level}: {len(nets)} of {len(routed)} routed nets are over {MIN_LENGTH_UM:.0f} um",
                   file=report)
-            print(f"extraction {arguments.spef}, layer table {arguments.layer_table}", file=report)
+            print(f"extraction {arguments.spef}, layer table {arguments.layer_table} ({source})", file=report)
             print("", file=report)
             for corner, factor in corners:
                 share = judge(corner, factor, table, nets, extracted, report)

@@ -3,8 +3,9 @@ set block [ord::get_db_block]
 set per_micron [$block getDbUnitsPerMicron]
 
 # routed length of each net by layer, from the centre lines of its paths
-set out [open $::env(CORRELATION_WIRES).new w]
 set routed 0
+set rows {}
+set tracks [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
@@ -18,6 +19,7 @@ foreach net [$block getNets] {
   set lengths [dict create]
   set vias 0
   set last {}
+  set runs {}
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$op == $odb::dbWireDecoder_PATH} {
       set last {}
@@ -27,8 +29,10 @@ foreach net [$block getNets] {
     } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set point [$decoder getPoint]
       if {$last ne {}} {
+        set layer [$decoder getLayer]
         set run [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-        dict incr lengths [[$decoder getLayer] getName] $run
+        dict incr lengths [$layer getName] $run
+        lappend runs [list $layer {*}$last {*}$point]
       }
       set last $point
     } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
@@ -37,20 +41,72 @@ foreach net [$block getNets] {
   }
   rename $decoder ""
 
+  # runs along the preferred direction, by track, for the neighbour count below
+  set along {}
+  foreach item $runs {
+    lassign $item layer x0 y0 x1 y1
+    if {[$layer getDirection] eq "HORIZONTAL" && $y0 == $y1 && $x0 != $x1} {
+      set key [list [$layer getName] $y0]
+      set span [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
+    } elseif {[$layer getDirection] eq "VERTICAL" && $x0 == $x1 && $y0 != $y1} {
+      set key [list [$layer getName] $x0]
+      set span [list [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
+    } else {
+      continue
+    }
+    dict lappend tracks $key [list {*}$span $routed]
+    lappend along [list $key [$layer getPitch] {*}$span]
+  }
+
   set total 0
   set fields {}
   dict for {layer run} $lengths {
     set total [expr {$total + $run}]
     lappend fields $layer=[format %.3f [expr {double($run) / $per_micron}]]
   }
-  puts $out [join [list [$net getName] [$net getSigType] [format %.3f [expr {double($total) / $per_micron}]] $vias \
-    [join $fields ,]] "\t"]
+  lappend rows [list [$net getName] [$net getSigType] $total $vias [join $fields ,] $along]
   incr routed
 }
-close $out
 
 if {$routed == 0} {
   error "rc_correlation: no routed signal net in $::env(CORRELATION_DB)"
 }
+
+# Nets over 100 um also get the length that runs beside another net's wire on the
+# next track, the mean of both sides, which sets most of their coupling.
+set out [open $::env(CORRELATION_WIRES).new w]
+set index 0
+foreach row $rows {
+  lassign $row name kind total vias fields along
+  set line [list $name $kind [format %.3f [expr {double($total) / $per_micron}]] $vias $fields]
+  if {$total > 100 * $per_micron} {
+    set preferred 0
+    set beside 0.0
+    foreach item $along {
+      lassign $item key pitch low high
+      lassign $key layer track
+      incr preferred [expr {$high - $low}]
+      foreach side [list -$pitch $pitch] {
+        set next [list $layer [expr {$track + $side}]]
+        if {![dict exists $tracks $next]} {
+          continue
+        }
+        set covered 0
+        foreach other [dict get $tracks $next] {
+          lassign $other start end owner
+          if {$owner != $index && $end > $low && $start < $high} {
+            incr covered [expr {min($end, $high) - max($start, $low)}]
+          }
+        }
+        set beside [expr {$beside + 0.5 * min($covered, $high - $low)}]
+      }
+    }
+    lappend line [format %.3f [expr {double($preferred) / $per_micron}]] [format %.3f [expr {$beside / $per_micron}]]
+  }
+  puts $out [join $line "\t"]
+  incr index
+}
+close $out
+
 file rename -force $::env(CORRELATION_WIRES).new $::env(CORRELATION_WIRES)
 puts "rc_correlation: $routed routed nets written to $::env(CORRELATION_WIRES)"

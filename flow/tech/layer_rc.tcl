@@ -39,6 +39,52 @@ set wire_rc {
     fast {signal {4.4000e-04 1.5294e-04} clock {4.4000e-04 1.3805e-04}}
 }
 
+# levels with their own track use, chosen by the name of the block that is loaded
+set level_rc {
+    sesheke_laf {
+        layer_rc {
+            slow {
+                Metal1 {6.8750e-04 1.3156e-04}
+                Metal2 {4.4000e-04 1.8166e-04}
+                Metal3 {4.4000e-04 2.3982e-04}
+                Metal4 {4.4000e-04 1.5263e-04}
+                Metal5 {4.4000e-04 2.5906e-04}
+                TopMetal1 {1.0976e-05 1.5149e-04}
+                TopMetal2 {5.5000e-06 8.9812e-05}
+            }
+            typical {
+                Metal1 {6.8750e-04 1.1807e-04}
+                Metal2 {4.4000e-04 1.6344e-04}
+                Metal3 {4.4000e-04 2.1585e-04}
+                Metal4 {4.4000e-04 1.3718e-04}
+                Metal5 {4.4000e-04 2.3424e-04}
+                TopMetal1 {1.0976e-05 1.3614e-04}
+                TopMetal2 {5.5000e-06 7.9775e-05}
+            }
+            fast {
+                Metal1 {6.8750e-04 1.0483e-04}
+                Metal2 {4.4000e-04 1.4532e-04}
+                Metal3 {4.4000e-04 1.8706e-04}
+                Metal4 {4.4000e-04 1.2201e-04}
+                Metal5 {4.4000e-04 2.1800e-04}
+                TopMetal1 {1.0976e-05 1.2051e-04}
+                TopMetal2 {5.5000e-06 7.3732e-05}
+            }
+        }
+        wire_rc {
+            slow {signal {4.4000e-04 2.1074e-04} clock {4.4000e-04 1.9623e-04}}
+            typical {signal {4.4000e-04 1.8965e-04} clock {4.4000e-04 1.7652e-04}}
+            fast {signal {4.4000e-04 1.6619e-04} clock {4.4000e-04 1.5454e-04}}
+        }
+    }
+}
+
+set rc_block [ord::get_db_block]
+if {$rc_block ne "NULL" && [dict exists $level_rc [$rc_block getName]]} {
+    set layer_rc [dict get $level_rc [$rc_block getName] layer_rc]
+    set wire_rc [dict get $level_rc [$rc_block getName] wire_rc]
+}
+
 # via r in kohm a cut, from the technology LEF
 set via_r {
     Via1 2.0000e-02

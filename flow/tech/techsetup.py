@@ -18,6 +18,11 @@ SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "
 TRACK_USE = {"Metal2": 0.42, "Metal3": 0.48, "Metal4": 0.28, "Metal5": 0.66, "TopMetal1": 0.2, "TopMetal2": 0.2}
 UTILIZATION = 0.52
 
+# The top's long nets run in bundles through the channels and the strip, where the next track beside them is
+# taken about 60% more often than in a partition, so the top has its own shares. They put its table where the
+# largest share of run 16's top nets over 100 um falls within 10% of extraction. The partition's table was already there.
+LEVEL_TRACK_USE = {"sesheke_laf": {"Metal2": 0.43, "Metal3": 0.64, "Metal4": 0.31, "Metal5": 0.77, "TopMetal1": 0.2, "TopMetal2": 0.2}}
+
 # layers that placement-stage estimates take for each kind of net
 SIGNAL_LAYERS = ("Metal2", "Metal3")
 CLOCK_LAYERS = ("Metal3", "Metal4")
@@ -546,7 +551,7 @@ def leaf_net_length(kit, fanout):
 
 # layer table
 
-def layer_table(kit):
+def layer_table(kit, track_use):
     tech, rules = kit["tech"], kit["rules"]
     metals = [name for name, layer in sorted(tech.items(), key=lambda item: item[1]["order"]) if layer["type"] == "ROUTING"]
     cuts = [name for name, layer in sorted(tech.items(), key=lambda item: item[1]["order"])
@@ -567,7 +572,7 @@ def layer_table(kit):
     fill_density = min(macro["metal1"] / macro["area"] for macro in fill)
     metal1 = UTILIZATION * cell_density + (1 - UTILIZATION) * fill_density
 
-    shape = [dict(tech[name], use=TRACK_USE.get(name, metal1)) for name in metals]
+    shape = [dict(tech[name], use=track_use.get(name, metal1)) for name in metals]
 
     def capacitance(tables):
         found = {}
@@ -716,25 +721,47 @@ def write_tech_mk(kit):
     write(HERE / "tech.mk", lines)
 
 
+def layer_rc_lines(layers, indent):
+    lines = []
+    for role in CORNERS:
+        lines += [f"{indent}    {role} {{"]
+        for name in layers["metals"]:
+            resistance, capacitance, _ = layers["table"][role][name]
+            lines += [f"{indent}        {name} {{{number(resistance)} {number(capacitance)}}}"]
+        lines += [f"{indent}    }}"]
+    return lines
+
+
+def wire_rc_lines(wires, indent):
+    lines = []
+    for role in CORNERS:
+        signal, clock = wires[role]["signal"], wires[role]["clock"]
+        lines += [f"{indent}    {role} {{signal {{{number(signal[0])} {number(signal[1])}}} clock {{{number(clock[0])} {number(clock[1])}}}}}"]
+    return lines
+
+
 def write_layer_rc(kit):
     layers, wires = kit["layers"], kit["wire"]
     lines = [""]
     lines += ["# r in kohm/um and c in pF/um by corner. c is the nominal extraction rules' value over"
               f" the track use by layer that techsetup.py gives and {layers['metal1']:.0%} Metal1 below,"]
     lines += ["# scaled to the slow and fast corners as the kit's max and min rule sets are to its nominal one."]
-    lines += ["set layer_rc {"]
-    for role in CORNERS:
-        lines += [f"    {role} {{"]
-        for name in layers["metals"]:
-            resistance, capacitance, _ = layers["table"][role][name]
-            lines += [f"        {name} {{{number(resistance)} {number(capacitance)}}}"]
-        lines += ["    }"]
-    lines += ["}", ""]
+    lines += ["set layer_rc {"] + layer_rc_lines(layers, "") + ["}", ""]
     lines += ["# wires of placement estimates: signal on " + " and ".join(SIGNAL_LAYERS) + ", clock on " + " and ".join(CLOCK_LAYERS)]
-    lines += ["set wire_rc {"]
-    for role in CORNERS:
-        signal, clock = wires[role]["signal"], wires[role]["clock"]
-        lines += [f"    {role} {{signal {{{number(signal[0])} {number(signal[1])}}} clock {{{number(clock[0])} {number(clock[1])}}}}}"]
+    lines += ["set wire_rc {"] + wire_rc_lines(wires, "") + ["}", ""]
+    lines += ["# levels with their own track use, chosen by the name of the block that is loaded"]
+    lines += ["set level_rc {"]
+    for level in LEVEL_TRACK_USE:
+        lines += [f"    {level} {{", "        layer_rc {"]
+        lines += layer_rc_lines(kit["levels"][level], "        ")
+        lines += ["        }", "        wire_rc {"]
+        lines += wire_rc_lines(kit["level_wires"][level], "        ")
+        lines += ["        }", "    }"]
+    lines += ["}", ""]
+    lines += ["set rc_block [ord::get_db_block]"]
+    lines += ["if {$rc_block ne \"NULL\" && [dict exists $level_rc [$rc_block getName]]} {"]
+    lines += ["    set layer_rc [dict get $level_rc [$rc_block getName] layer_rc]"]
+    lines += ["    set wire_rc [dict get $level_rc [$rc_block getName] wire_rc]"]
     lines += ["}", ""]
     lines += ["# via r in kohm a cut, from the technology LEF"]
     lines += ["set via_r {"] + [f"    {name} {number(value)}" for name, value in layers["cuts"].items()] + ["}", ""]
@@ -766,8 +793,10 @@ def write_layer_rc(kit):
 def main():
     try:
         kit = load()
-        kit["layers"] = layer_table(kit)
+        kit["layers"] = layer_table(kit, TRACK_USE)
         kit["wire"] = wire(kit["layers"])
+        kit["levels"] = {level: layer_table(kit, use) for level, use in LEVEL_TRACK_USE.items()}
+        kit["level_wires"] = {level: wire(layers) for level, layers in kit["levels"].items()}
         kit["lists"] = cell_lists(kit)
         kit["margins"] = margins(kit)
         kit["sram_figures"] = sram_figures(kit)
