@@ -237,6 +237,9 @@ coupling and fringe, averaged over the wire's surroundings.
   its wire width over pitch, or its use alone where it runs the same way.
 * Metal1 covers 27% of the area, from the cells' own Metal1 (42% of their
   area) at 52% utilization and the rails (11.6%) elsewhere.
+* The top has its own track use, 43% on Metal2, 64% on Metal3, 31% on
+  Metal4 and 77% on Metal5, because its long nets run in bundles through the
+  channels and the strip. The flow takes it when the loaded block is the top.
 
 The slow and fast corners scale each layer's capacitance by the ratio of the
 kit's maximum and minimum rule sets to its nominal set (1.11 and 0.87 to 0.93).
@@ -263,3 +266,22 @@ nets over 100 um (run 14). The track use by layer above is the one whose
 capacitance matches a least-squares fit of each layer to the extracted
 nets of both levels. The net-to-net scatter about the fit remains, so the
 correlation on nets over 100 um is measured again on each routed level.
+
+==========  ==========  ===============  ===============  ===============
+top layer   r (ohm/um)  c slow (fF/um)   c typ (fF/um)    c fast (fF/um)
+==========  ==========  ===============  ===============  ===============
+Metal1      0.688       0.132            0.118            0.105
+Metal2      0.440       0.182            0.163            0.145
+Metal3      0.440       0.240            0.216            0.187
+Metal4      0.440       0.153            0.137            0.122
+Metal5      0.440       0.259            0.234            0.218
+TopMetal1   0.011       0.151            0.136            0.121
+TopMetal2   0.0055      0.090            0.080            0.074
+==========  ==========  ===============  ===============  ===============
+
+The top's shares put its table where the largest share of run 16's top nets
+over 100 um falls within 10% of extraction. The same search on the partition
+gained nothing on held-out nets, so the partition keeps the shares above.
+One value per layer cannot follow the spread in how much of each net runs
+beside a neighbour on the next track, which sets the rest of the error
+(run 17).

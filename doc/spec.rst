@@ -473,6 +473,23 @@ invariants: no word is read at the edge at which it is written, no retiming
 entry or packing byte is overwritten before it is used, and every frame
 reaches the map exactly d crossings after its tag.
 
+Layer RC correlation
+~~~~~~~~~~~~~~~~~~~~
+
+The layer table is judged on each routed level against the sign-off
+command's extraction of the same layout. Every signal and clock net whose
+routed centre line is longer than 100 um is counted. Its estimate is the sum,
+over the routing layers, of its routed length on each layer times that
+layer's capacitance per micron in the table that the flow uses for the
+level. The estimate is compared with the net's total extracted capacitance,
+ground and coupling together, without pin capacitance. A net is within
+tolerance when the two differ by at most 10% of the extracted value, and a
+level meets the target when at least 90% of its counted nets are within
+tolerance. The typical table is held to the nominal extraction, and the slow
+and fast tables to that extraction scaled by 1.12 and 0.88, as sign-off
+scales it. The table gives vias resistance only, so they add nothing to the
+estimate.
+
 Design freeze
 -------------
 

@@ -97,6 +97,8 @@ rc-correlation-cases:
 	$(call correlation_expect,rc_scaled,$(call rc_case,wires.txt,$(CORRELATION_BUILD)/cases/scaled.spef,rc_scaled),FAIL case typical: 0.0% of 10 nets)
 	$(call correlation_expect,rc_unextracted,$(call rc_case,wires.txt,$(rc_cases)/unextracted.spef,rc_unextracted),routed nets are not in)
 	$(call correlation_expect,rc_short,$(call rc_case,short_wires.txt,$(rc_cases)/good.spef,rc_short),no routed net over 100 um)
+	$(call correlation_expect,rc_level_table,$(PYTHON) $(CORRELATION_ROOT)/scripts/rc_correlation.py case $(rc_cases)/wires.txt \
+		$(rc_cases)/good.spef $(rc_cases)/level_table.tcl --corner typical=1.0 --report $(CORRELATION_BUILD)/cases/rc_level_table.rpt,FAIL case typical: 0.0% of 10 nets)
 	$(call correlation_expect,rc_no_spef,$(call rc_case,wires.txt,$(rc_cases)/absent.spef,rc_no_spef),No such file)
 	$(call correlation_expect,rc_no_database,CORRELATION_DB=$(rc_cases)/absent.odb CORRELATION_WIRES=$(CORRELATION_BUILD)/cases/absent.txt \
 		openroad -no_init -exit $(CORRELATION_ROOT)/scripts/rc_correlation.tcl,does not exist)
