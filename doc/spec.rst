@@ -535,4 +535,13 @@ read path assertion    The top missed setup by 0.294 ns at sign-off     none: th
                        assertion ``command_held`` in ``core_regs``
                        checks that the address has held for the two
                        cycles before every answer.
+fill after reset       The bench's exact check of the hunt failed the   the partition's fill count
+                       runs ``phases``, ``delays`` and ``model_case``:  loses one enable term and one
+                       after reset the map showed no data in crossing   register
+                       64 too (link 1 at delay 16, and every link
+                       whose first locked frame falls there). The
+                       store treated the first crossing after reset
+                       as a re-phased one and did not count it. It now
+                       counts the crossing of the release, as section
+                       Delay line, Fill specifies.
 =====================  ===============================================  ===============================

@@ -170,8 +170,8 @@ def unchecked_crossings(events):
         for kind, crossing in events[link]:
             shown = crossing + CASE_DELAY
             if kind == 'lock':
-                hidden[link].update(range(fill_crossing, shown + 2))
-            elif kind == 'mask':
+                continue
+            if kind == 'mask':
                 hidden[link].update(range(shown - 4, shown + 3))
             else:
                 raise RuntimeError(f'link {link} lost lock in the case')

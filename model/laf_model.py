@@ -103,6 +103,7 @@ class Link:
         # phase tracker
         self.sample = 0
         self.previous_sample = 0
+        self.word_valid = False
         self.counts = [0, 0, 0, 0]
         self.phase = 0
         self.step = 0
@@ -265,7 +266,9 @@ class Link:
         phase = self.phase
 
         # bits for the aligner
-        if self.step == 1 and phase == 0:
+        if not self.word_valid:
+            bits = ()
+        elif self.step == 1 and phase == 0:
             bits = (((word >> 4) & 1, 4),)
         elif self.step == -1 and phase == 3:
             bits = ((last, -1), ((word >> 3) & 1, 3), ((word >> 7) & 1, 7))
@@ -398,6 +401,7 @@ class Partition:
             link.track(window_end)
             link.previous_sample = link.sample
             link.sample = word
+            link.word_valid = True
 
         # counters
         for store in self.stores:

@@ -38,7 +38,6 @@ module frame_store #(
   logic        word_valid;
   logic [7:0]  word_addr;
 
-  logic        fill_started;
   logic [5:0]  fill_count;
 
   // links padded to the sixteen slots
@@ -124,15 +123,13 @@ module frame_store #(
   end
 
   // fill count
-  // The count starts with the first crossing that begins after reset, as it does with the
-  // re-phased crossing, so both show data from the 65th crossing on.
+  // After reset the crossing of the release is counted, so data shows from crossing 64 on. A
+  // re-phased crossing is not counted, so data shows from the 65th crossing after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_started <= 1'b0;
       fill_count <= '0;
       filled <= 1'b0;
-    end else if (xing_rephase || (xing_advance && !fill_started)) begin
-      fill_started <= 1'b1;
+    end else if (xing_rephase) begin
       fill_count <= '0;
       filled <= 1'b0;
     end else if (xing_advance && !filled) begin

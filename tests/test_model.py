@@ -425,13 +425,15 @@ def test_case_map_follows_its_sources():
             by_crossing.setdefault(shown, []).append(index)
         latencies = None
         masks = [crossing for kind, crossing in built['events'][link] if kind == 'mask']
+        locks = [crossing for kind, crossing in built['events'][link] if kind == 'lock']
         for crossing in range(built['first_checked'], gen_cases.CYCLES // 4):
             if crossing in built['hidden'][link]:
                 continue
             masked = masks and crossing > masks[0] + gen_cases.CASE_DELAY
             status = built['maps'][crossing][0][link]
             bits = built['maps'][crossing][1][link]
-            if crossing >= rephase or link == 28:
+            hunting = not locks or crossing < locks[0] + gen_cases.CASE_DELAY
+            if crossing >= rephase or hunting:
                 assert (status, bits) == (STATUS_NO_DATA, 0), (link, crossing)
                 continue
             if masked:
