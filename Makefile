@@ -8,6 +8,7 @@ include scripts/checks.mk
 include scripts/correlation.mk
 include scripts/sta.mk
 include scripts/antenna.mk
+include scripts/handoff.mk
 
 .PHONY: lock model-test bench bench-link_partition bench-sesheke_laf cases
 

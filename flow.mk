@@ -187,7 +187,7 @@ $(BUILD)/$(1)/keys/globalroute.key: $(BUILD)/$(1)/keys/cts.key FORCE
 	$$(call write_key,$$< $$(FLOW)/$(1)/global_route.tcl $$(FLOW)/lib/grt_unhold.tcl,globalroute)
 
 $(BUILD)/$(1)/keys/route.key: $(BUILD)/$(1)/keys/globalroute.key FORCE
-	$$(call write_key,$$< $$(FLOW)/lib/eco.tcl $$(FLOW)/lib/scale_spef.py,route)
+	$$(call write_key,$$< $$(FLOW)/lib/scale_spef.py,route)
 
 $(BUILD)/$(1)/keys/final.key: $(BUILD)/$(1)/keys/route.key $(FINAL_INPUTS.$(1)) FORCE
 	$$(call write_key,$$< $(FINAL_INPUTS.$(1)),final)

@@ -114,7 +114,8 @@ def check_utilization(check, level, floorplan):
     whole = floorplan["cell_area"] / usable
     if level == "link_partition":
         ok = abs(whole - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE
-        check.rule("utilization", ok, f"{100 * whole:.1f}% of {usable:.0f} um2, target {100 * PARTITION_UTILIZATION:.0f}%")
+        check.rule("utilization", ok, f"{100 * whole:.1f}% of {usable:.0f} um2, "
+                   f"target {100 * PARTITION_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
         return
     # every top cell at floorplan is top logic, which belongs in the strip
     partitions = [m for m in floorplan["macros"] if m["master"] == "link_partition"]
@@ -128,8 +129,9 @@ def check_utilization(check, level, floorplan):
         check.rule("strip utilization", False, "the strip has no usable rows")
         return
     strip = floorplan["cell_area"] / strip_usable
-    ok = strip <= TOP_STRIP_UTILIZATION + UTILIZATION_TOLERANCE
-    check.rule("strip utilization", ok, f"{100 * strip:.1f}% of {strip_usable:.0f} um2, at most {100 * TOP_STRIP_UTILIZATION:.0f}%")
+    ok = abs(strip - TOP_STRIP_UTILIZATION) <= UTILIZATION_TOLERANCE
+    check.rule("strip utilization", ok, f"{100 * strip:.1f}% of {strip_usable:.0f} um2, "
+               f"target {100 * TOP_STRIP_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
     check.rule("top utilization", True, f"{100 * whole:.1f}% of {usable:.0f} um2 over the whole level (figure only)")
 
 

@@ -66,6 +66,7 @@ run floorplan_rules_catch make check-floorplan-catch
 run scan_xcheck_cases make check-cases
 run correlation_cases make correlation-cases
 run sta_cases make flat-timing-cases clock-report-cases
+run clock_slew_cases make clock-slew-cases
 run antenna_cases make antenna-strict-cases
 run early_link_partition make early-link_partition
 verdict early_link_partition

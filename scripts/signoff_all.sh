@@ -22,9 +22,17 @@ fi
 rows=()
 bad=0
 
-# own check keys may stand in signoff/pending without a colon
+# An own check's failure is pending under a row keyed CHECK, or under rows
+# keyed CHECK:RULE that name every rule the check's log fails ("FAIL  RULE:").
 pending_own() {
-  [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+  local check=$1 log=$2 rule failed=0
+  [ -f signoff/pending ] || return 1
+  grep -q "^$check[[:space:]]" signoff/pending && return 0
+  while IFS= read -r rule; do
+    failed=1
+    grep -q "^$check:$rule[[:space:]][[:space:]]" signoff/pending || return 1
+  done < <(sed -n 's/^FAIL  \([^:]*\):.*/\1/p' "$log" | sort -u)
+  [ "$failed" -eq 1 ]
 }
 
 # levels named in SIGNOFF_DONE were signed off by make already, into the same log
@@ -47,12 +55,14 @@ own_checks="clock-report-link_partition clock-report-sesheke_laf flat-timing
   stage-margins-link_partition stage-margins-sesheke_laf
   scan-shift-link_partition scan-shift-sesheke_laf
   xcheck-link_partition xcheck-sesheke_laf
-  antenna-strict-link_partition antenna-strict-sesheke_laf"
+  antenna-strict-link_partition antenna-strict-sesheke_laf
+  clock-slew-link_partition clock-slew-sesheke_laf clock-slew-flat
+  check-link_partition check-sesheke_laf"
 for check in $own_checks; do
   log=$LOGS/$check.log
   if make --no-print-directory "$check" >"$log" 2>&1; then
     status=pass
-  elif pending_own "$check"; then
+  elif pending_own "$check" "$log"; then
     status="fail, pending"
   else
     status=fail

@@ -9,9 +9,11 @@ STA_VIEWS ?= $(STA_ROOT)/build/link_partition/views
 
 FLAT_CASES := $(STA_ROOT)/tests/cases/flat_timing
 CLOCK_CASES := $(STA_ROOT)/tests/cases/clock_report
+SLEW_CASES := $(STA_ROOT)/tests/cases/clock_slew
 
 .PHONY: flat-timing flat-timing-link_partition flat-timing-cases
 .PHONY: clock-report-link_partition clock-report-sesheke_laf clock-report-flat clock-report-cases
+.PHONY: clock-slew-link_partition clock-slew-sesheke_laf clock-slew-flat clock-slew-cases
 
 flat-timing:
 	$(PYTHON) $(STA_ROOT)/scripts/flat_timing.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION) \
@@ -32,6 +34,18 @@ clock-report-sesheke_laf:
 clock-report-flat:
 	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py flat --top $(FLAT_TOP) --partition $(FLAT_PARTITION) \
 		--work $(STA_BUILD)/clock_flat
+
+clock-slew-link_partition:
+	$(PYTHON) $(STA_ROOT)/scripts/clock_slew.py link_partition --partition $(FLAT_PARTITION) \
+		--work $(STA_BUILD)/clock_slew_link_partition
+
+clock-slew-sesheke_laf:
+	$(PYTHON) $(STA_ROOT)/scripts/clock_slew.py sesheke_laf --top $(FLAT_TOP) --views $(STA_VIEWS) \
+		--work $(STA_BUILD)/clock_slew_sesheke_laf
+
+clock-slew-flat:
+	$(PYTHON) $(STA_ROOT)/scripts/clock_slew.py flat --top $(FLAT_TOP) --partition $(FLAT_PARTITION) \
+		--work $(STA_BUILD)/clock_slew_flat
 
 # The small hierarchy in tests/cases/flat_timing holds two partition
 # instances, so that the partition's SPEF is read under each path. Every bad
@@ -62,3 +76,24 @@ clock-report-cases:
 		--expect-fail "lie beyond their limit"
 	$(PYTHON) $(STA_ROOT)/scripts/clock_report.py partition --partition $(CLOCK_CASES)/no_such_partition \
 		--work $(STA_BUILD)/cases/clock_missing --corners typ --expect-fail "missing"
+
+# The leaf net of the bad case runs long to one register. Its limit is 160 ps,
+# not the design's 220, so the case also shows that the limit comes from the
+# constraints.
+clock-slew-cases:
+	$(PYTHON) $(STA_ROOT)/scripts/clock_slew.py link_partition --partition $(SLEW_CASES)/good \
+		--sdc $(SLEW_CASES)/link_partition.sdc --work $(STA_BUILD)/cases/slew_good
+	$(PYTHON) $(STA_ROOT)/scripts/clock_slew.py flat --top $(FLAT_CASES)/top --partition $(FLAT_CASES)/partition \
+		--sdc $(SLEW_CASES)/sesheke_laf.sdc --work $(STA_BUILD)/cases/slew_flat
+	$(PYTHON) $(STA_ROOT)/scripts/clock_slew.py link_partition --partition $(SLEW_CASES)/long_leaf \
+		--sdc $(SLEW_CASES)/link_partition.sdc --work $(STA_BUILD)/cases/slew_long_leaf \
+		--expect-fail "over their clock-path max transition"
+	$(PYTHON) $(STA_ROOT)/scripts/clock_slew.py link_partition --partition $(SLEW_CASES)/good \
+		--sdc $(SLEW_CASES)/no_limit.sdc --work $(STA_BUILD)/cases/slew_no_limit \
+		--modes func --corners typ --expect-fail "sets no clock-path max transition"
+	$(PYTHON) $(STA_ROOT)/scripts/clock_slew.py link_partition --partition $(SLEW_CASES)/good \
+		--sdc $(SLEW_CASES)/ideal_clock.sdc --work $(STA_BUILD)/cases/slew_ideal_clock \
+		--modes func --corners typ --expect-fail "ideal clock"
+	$(PYTHON) $(STA_ROOT)/scripts/clock_slew.py link_partition --partition $(SLEW_CASES)/no_such_partition \
+		--sdc $(SLEW_CASES)/link_partition.sdc --work $(STA_BUILD)/cases/slew_missing \
+		--modes func --corners typ --expect-fail "missing"

@@ -145,6 +145,10 @@ proc buffer_input {port} {
   [$buffer findITerm A] connect [port_net $port]
   set net [odb::dbNet_create $block $name]
   [$buffer findITerm X] connect $net
+  # global_connect passes over a dont_touch cell, so its supplies are joined here
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
   $buffer setDoNotTouch 1
   place_beside_port $buffer $port
   return $net

@@ -11,6 +11,9 @@ import os
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "scripts"))
+
+from check_floorplan import usable_area
 
 
 def load(path):
@@ -75,6 +78,18 @@ def keepout_counted(build):
     write("top_keepout_counted", "sesheke_laf", "strip utilization", bad, placed)
 
 
+def sparse_strip(build):
+    """The top logic shrinks until the strip reads 50%, under the starting
+    utilization of 56% by more than its 2 points."""
+    floorplan = load(os.path.join(build, "sesheke_laf/reports/floorplan.json"))
+    placed = load(os.path.join(build, "sesheke_laf/reports/placed.json"))
+    bad = copy.deepcopy(floorplan)
+    floor = max(m["box"][3] for m in bad["macros"] if m["master"] == "link_partition")
+    strip = usable_area(bad, [row for row in bad["rows"] if row[1] >= floor])
+    bad["cell_area"] = round(0.50 * strip, 3)
+    write("top_sparse_strip", "sesheke_laf", "strip utilization", bad, placed)
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit(__doc__)
@@ -83,6 +98,7 @@ def main():
     unmatched_constraint(build)
     if os.path.exists(os.path.join(build, "sesheke_laf/reports/placed.json")):
         keepout_counted(build)
+        sparse_strip(build)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,127 @@
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HANDOFF_BUILD := $(HANDOFF_ROOT)/build/handoff
+HANDOFF_FLOW := $(HANDOFF_ROOT)/flow/handoff
+PYTHON ?= python3
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+# The views are written from each level's final database and GDS alone, and
+# never from a stage target, so that a changed key can't start a layout run.
+handoff_db = $(HANDOFF_ROOT)/build/$(1)/final.odb
+handoff_gds = $(HANDOFF_ROOT)/build/$(1)/final.gds
+
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+
+# Liberty by corner; the top reads the partition's own view
+HANDOFF_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+HANDOFF_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+HANDOFF_LIBS.slow = $(HANDOFF_CELLS)_slow_1p08V_125C.lib $(HANDOFF_SRAM)_slow_1p08V_125C.lib
+HANDOFF_LIBS.typ = $(HANDOFF_CELLS)_typ_1p20V_25C.lib $(HANDOFF_SRAM)_typ_1p20V_25C.lib
+HANDOFF_LIBS.fast = $(HANDOFF_CELLS)_fast_1p32V_m40C.lib $(HANDOFF_SRAM)_fast_1p32V_m55C.lib
+handoff_blocks.sesheke_laf = $(HANDOFF_BUILD)/link_partition/link_partition_$(1).lib
+handoff_libs = $(HANDOFF_LIBS.$(2)) $(call handoff_blocks.$(1),$(2))
+
+# capacitance on the nominal extraction, as sign-off scales it
+HANDOFF_SCALE.slow = 1.12
+HANDOFF_SCALE.typ = 1.0
+HANDOFF_SCALE.fast = 0.88
+
+HANDOFF_SIZE.link_partition = 1209.6 1451.52
+HANDOFF_SIZE.sesheke_laf = 4989.6 1663.2
+# the SRAM's GDS holds empty cells, which the flow's merge allows too
+HANDOFF_ALLOW_EMPTY = RM_IHPSG13_2P_BITKIT_16x2_.*
+HANDOFF_BLOCK_GDS.sesheke_laf = $(HANDOFF_BUILD)/link_partition/link_partition.gds
+HANDOFF_LEF_BLOCKS.sesheke_laf = $(HANDOFF_BUILD)/link_partition/link_partition.lef
+
+handoff_session = openroad -no_init -exit $(HANDOFF_FLOW)/$(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+
+.PHONY: handoff handoff-link_partition handoff-sesheke_laf
+
+define handoff_level
+handoff-$(1): $(addprefix $(HANDOFF_BUILD)/$(1)/$(1),.gds .lef .v .pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# the top's GDS holds the four partitions
+$(HANDOFF_BUILD)/$(1)/$(1).gds: $(call handoff_gds,$(1)) $(HANDOFF_FLOW)/gds.py $(HANDOFF_BLOCK_GDS.$(1))
+	mkdir -p $$(dir $$@)
+	$$(HANDOFF_PYTHON) $$(HANDOFF_FLOW)/gds.py $$< $$@.new $(1) $$(HANDOFF_SIZE.$(1)) \
+		--allow-empty '$$(HANDOFF_ALLOW_EMPTY)' $(if $(HANDOFF_BLOCK_GDS.$(1)),--block link_partition=$(HANDOFF_BLOCK_GDS.$(1)):4) \
+		> $$(basename $$@).gds.log 2>&1 \
+		|| { cat $$(basename $$@).gds.log; exit 1; }
+	mv $$@.new $$@
+
+# netlists, nominal extraction and the abstract in one session
+$(addprefix $(HANDOFF_BUILD)/$(1)/$(1),.v .pg.v .spef .abstract.lef) &: $(call handoff_db,$(1)) $(HANDOFF_FLOW)/layout.tcl
+	mkdir -p $$(dir $$@)
+	HANDOFF_DB=$$< HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) RCX_RULES=$$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+		$$(call handoff_session,layout.tcl,$(HANDOFF_BUILD)/$(1)/layout.log)
+
+$(HANDOFF_BUILD)/$(1)/$(1).lef: $(HANDOFF_BUILD)/$(1)/$(1).abstract.lef $(call handoff_db,$(1)) $(HANDOFF_FLOW)/antenna.py \
+		$(HANDOFF_LEF_BLOCKS.$(1))
+	openroad -python -no_init $$(HANDOFF_FLOW)/antenna.py $(call handoff_db,$(1)) $$< $$@.new \
+		$(HANDOFF_BUILD)/$(1)/antenna.txt $(HANDOFF_LEF_BLOCKS.$(1)) > $(HANDOFF_BUILD)/$(1)/antenna.log 2>&1 \
+		|| { tail -20 $(HANDOFF_BUILD)/$(1)/antenna.log; exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF_BUILD)/$(1)/$(1)_%.spef: $(HANDOFF_BUILD)/$(1)/$(1).spef $(HANDOFF_ROOT)/flow/lib/scale_spef.py
+	$$(PYTHON) $$(HANDOFF_ROOT)/flow/lib/scale_spef.py $$< $$(HANDOFF_SCALE.$$*) $$@
+
+# one corner a session, from the constraints without the inputs' driving cell
+$(HANDOFF_BUILD)/$(1)/$(1)_%.lib: $(HANDOFF_BUILD)/$(1)/$(1)_%.spef $(call handoff_db,$(1)) \
+		$(HANDOFF_ROOT)/constraints/$(1).sdc $(HANDOFF_FLOW)/timing.tcl $(call handoff_blocks.$(1),%)
+	SDC_FOR_VIEWS=1 HANDOFF_CORNER=$$* HANDOFF_LIBS="$$(call handoff_libs,$(1),$$*)" HANDOFF_DB=$(call handoff_db,$(1)) \
+		HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(1).sdc HANDOFF_SPEF=$$< HANDOFF_OUT=$$@.new \
+		$$(call handoff_session,timing.tcl,$$(basename $$@).log)
+	mv $$@.new $$@
+
+# each mode's constraints as sign-off reads them, at the slow corner
+$(HANDOFF_BUILD)/$(1)/$(1)_%.sdc: $(HANDOFF_BUILD)/$(1)/$(1)_slow.spef $(call handoff_db,$(1)) \
+		$(HANDOFF_ROOT)/constraints/$(1).sdc $(HANDOFF_FLOW)/sdc.tcl $(call handoff_blocks.$(1),slow)
+	HANDOFF_MODE=$$* HANDOFF_LIBS="$$(call handoff_libs,$(1),slow)" HANDOFF_DB=$(call handoff_db,$(1)) \
+		HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(1).sdc HANDOFF_SPEF=$$< HANDOFF_OUT=$$@.new \
+		$$(call handoff_session,sdc.tcl,$$(basename $$@).log)
+	mv $$@.new $$@
+endef
+
+$(eval $(call handoff_level,link_partition))
+$(eval $(call handoff_level,sesheke_laf))
+
+handoff: handoff-link_partition handoff-sesheke_laf
+
+# Each level's slow timing model against its own layout at a few ports, with
+# and without the derates of its SDC, each port timed against its own clock.
+HANDOFF_COMPARE_PORTS.link_partition = sample_in[0] core_clk xing_phase[0] core_clk reg_addr[0] core_clk \
+	reg_wdata[0] core_clk scan_in[0] core_clk frame_bits[0] core_clk frame_status[0] core_clk \
+	reg_rdata[0] core_clk reg_ack core_clk scan_out[0] core_clk
+HANDOFF_COMPARE_PORTS.sesheke_laf = phy_sample[0] core_clk bx_strobe core_clk cal_start core_clk \
+	haddr[2] hclk hwdata[0] hclk scan_in[0] core_clk map_bits[0] core_clk map_status[0] core_clk \
+	cal_trigger core_clk hrdata[0] hclk hreadyout hclk scan_out[0] core_clk
+
+.PHONY: handoff-compare handoff-compare-link_partition handoff-compare-sesheke_laf
+
+define handoff_compare
+handoff-compare-$(1): $(HANDOFF_BUILD)/$(1)/compare.rpt
+
+$(HANDOFF_BUILD)/$(1)/compare.rpt: $(addprefix $(HANDOFF_BUILD)/$(1)/$(1),_slow.lib _slow.spef .v _func.sdc) \
+		$(call handoff_db,$(1)) $(HANDOFF_FLOW)/compare.tcl $(HANDOFF_FLOW)/compare.py $(call handoff_blocks.$(1),slow)
+	mkdir -p $(HANDOFF_BUILD)/$(1)/compare
+	for derate in 1 0; do \
+		COMPARE_DERATE=$$$$derate COMPARE_DB=$(call handoff_db,$(1)) COMPARE_SPEF=$(HANDOFF_BUILD)/$(1)/$(1)_slow.spef \
+			$$(call handoff_compare_env,$(1)) COMPARE_OUT=$(HANDOFF_BUILD)/$(1)/compare/flat_$$$$derate.txt \
+			openroad -no_init -exit $$(HANDOFF_FLOW)/compare.tcl > $(HANDOFF_BUILD)/$(1)/compare/flat_$$$$derate.log 2>&1 \
+			|| { tail -5 $(HANDOFF_BUILD)/$(1)/compare/flat_$$$$derate.log; exit 1; }; \
+	done
+	COMPARE_DERATE=1 COMPARE_MODEL=$(HANDOFF_BUILD)/$(1)/$(1)_slow.lib COMPARE_NETLIST=$(HANDOFF_BUILD)/$(1)/$(1).v \
+		$$(call handoff_compare_env,$(1)) COMPARE_OUT=$(HANDOFF_BUILD)/$(1)/compare/model.txt \
+		sta -no_init -exit $$(HANDOFF_FLOW)/compare.tcl > $(HANDOFF_BUILD)/$(1)/compare/model.log 2>&1 \
+		|| { tail -5 $(HANDOFF_BUILD)/$(1)/compare/model.log; exit 1; }
+	$$(PYTHON) $$(HANDOFF_FLOW)/compare.py $(addprefix $(HANDOFF_BUILD)/$(1)/compare/,flat_1.txt flat_0.txt model.txt) $$@
+endef
+
+handoff_compare_env = COMPARE_LEVEL=$(1) COMPARE_LIBS="$(call handoff_libs,$(1),slow)" \
+	COMPARE_SDC=$(HANDOFF_BUILD)/$(1)/$(1)_func.sdc COMPARE_PORTS="$(HANDOFF_COMPARE_PORTS.$(1))"
+
+$(eval $(call handoff_compare,link_partition))
+$(eval $(call handoff_compare,sesheke_laf))
+
+handoff-compare: handoff-compare-link_partition handoff-compare-sesheke_laf
