@@ -215,7 +215,9 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/keys/final.key $(BUILD)/$(1)/route.done
 	$$(call timing,$(1),final,6_final.odb,$$(call ORFS_RESULTS,$(1))/6_final)
 	$$(call picture,$(1),6_final.odb,final)
 	cp $$(call ORFS_RESULTS,$(1))/6_final.odb $$(BUILD)/$(1)/final.odb
-	cp $$(call ORFS_RESULTS,$(1))/6_final.gds $$(BUILD)/$(1)/final.gds
+	$$(HANDOFF_PYTHON) $$(FLOW)/handoff/gds.py $$(call ORFS_RESULTS,$(1))/6_final.gds $$(BUILD)/$(1)/final.gds $(1) \
+		$$(HANDOFF_SIZE.$(1)) --allow-empty '$$(HANDOFF_ALLOW_EMPTY)' \
+		$(if $(FINAL_INPUTS.$(1)),--block link_partition=$(FINAL_INPUTS.$(1)):4)
 	cp $$< $$@
 
 .PHONY: cts-$(1) globalroute-$(1) route-$(1) final-$(1)
@@ -225,7 +227,9 @@ route-$(1): $(BUILD)/$(1)/route.done
 final-$(1): $(BUILD)/$(1)/final.done
 endef
 
-# the top merges the routed partition's layout into its GDS
+# The top merges the routed partition's layout into its GDS. The stock merge
+# adds the partition's copy of each kit and via cell to the one it has, so
+# gds.py keeps one copy once it has seen that the two are equal.
 FINAL_INPUTS.sesheke_laf = $(BUILD)/link_partition/final.gds
 
 $(eval $(call finish_rules,link_partition))

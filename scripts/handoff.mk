@@ -125,3 +125,71 @@ $(eval $(call handoff_compare,link_partition))
 $(eval $(call handoff_compare,sesheke_laf))
 
 handoff-compare: handoff-compare-link_partition handoff-compare-sesheke_laf
+
+# cases of the hand-off checks, on small generated layouts
+HANDOFF_CASES := $(HANDOFF_ROOT)/tests/cases/handoff
+handoff_case_dir = $(HANDOFF_BUILD)/cases
+
+# A case passes when its command fails with the expected text, or passes
+# where the text is "pass".
+define handoff_expect
+	@if { $(2); } > $(handoff_case_dir)/$(1).log 2>&1; then status=pass; else status=fail; fi; \
+	if [ "$(3)" = pass ]; then \
+		if [ $$status = pass ]; then echo "pass  $(1): passes"; else echo "FAIL  $(1): fails, see $(handoff_case_dir)/$(1).log"; exit 1; fi; \
+	elif [ $$status = pass ]; then \
+		echo "FAIL  $(1): passes, but must fail with '$(3)'"; exit 1; \
+	elif ! grep -qF -- "$(3)" $(handoff_case_dir)/$(1).log; then \
+		echo "FAIL  $(1): fails without '$(3)', see $(handoff_case_dir)/$(1).log"; exit 1; \
+	else \
+		echo "pass  $(1): fails with '$(3)'"; \
+	fi
+endef
+
+# A listed miss is a bad input that the check still passes. It is reported
+# on every run and does not stop the others.
+define handoff_miss
+	@if { $(2); } > $(handoff_case_dir)/$(1).log 2>&1; then \
+		echo "miss  $(1): passes, though it must fail with '$(3)'"; \
+	elif grep -qF -- "$(3)" $(handoff_case_dir)/$(1).log; then \
+		echo "pass  $(1): fails with '$(3)', so it leaves the list of misses"; \
+	else \
+		echo "FAIL  $(1): fails without '$(3)', see $(handoff_case_dir)/$(1).log"; exit 1; \
+	fi
+endef
+
+handoff_gds = $(HANDOFF_PYTHON) $(HANDOFF_FLOW)/gds.py $(handoff_case_dir)/gds/$(1).gds $(handoff_case_dir)/$(1).out.gds top
+handoff_gds_case = $(call handoff_gds,$(1)) $(or $(2),50 20) --block block=$(handoff_case_dir)/gds/block.gds:4
+handoff_antenna_case = openroad -python -no_init $(HANDOFF_FLOW)/antenna.py $(handoff_case_dir)/antenna/$(1) \
+	$(handoff_case_dir)/antenna/$(2) $(handoff_case_dir)/$(4).lef $(handoff_case_dir)/$(4).txt $(handoff_case_dir)/antenna/$(3)
+
+.PHONY: handoff-cases
+
+handoff-cases:
+	@rm -rf $(handoff_case_dir)
+	@mkdir -p $(handoff_case_dir)
+	$(HANDOFF_PYTHON) $(HANDOFF_CASES)/make_gds_cases.py $(handoff_case_dir)/gds
+	openroad -python -no_init $(HANDOFF_CASES)/make_antenna_cases.py $(handoff_case_dir)/antenna \
+		> $(handoff_case_dir)/antenna.log 2>&1 || { tail -5 $(handoff_case_dir)/antenna.log; exit 1; }
+
+	@# the top's GDS
+	$(call handoff_expect,gds_good,$(call handoff_gds_case,good),pass)
+	$(call handoff_expect,gds_good_output,$(HANDOFF_PYTHON) $(HANDOFF_CASES)/same_cells.py $(handoff_case_dir)/good.out.gds \
+		$(handoff_case_dir)/gds/block.gds,pass)
+	$(call handoff_expect,gds_single,$(call handoff_gds_case,single),pass)
+	$(call handoff_expect,gds_placed_three,$(call handoff_gds_case,placed_three),block placed 3 times in top)
+	$(call handoff_expect,gds_block_differs,$(call handoff_gds_case,block_differs),block differs from)
+	$(call handoff_expect,gds_tripled,$(call handoff_gds_case,tripled),library_cell differs from its block's copy beyond a repeat)
+	$(call handoff_expect,gds_empty_cell,$(call handoff_gds_case,empty_cell),1 empty cells: spare_cell)
+	$(call handoff_expect,gds_empty_allowed,$(call handoff_gds_case,empty_cell) --allow-empty 'spare_.*',pass)
+	$(call handoff_expect,gds_two_tops,$(call handoff_gds_case,two_tops),top cells)
+	$(call handoff_expect,gds_size,$(call handoff_gds_case,good,60 20),top measures 50.000 x 20.000 um)
+	$(call handoff_expect,gds_no_block,$(call handoff_gds,good) 50 20 --block absent=$(handoff_case_dir)/gds/block.gds:4,no cell absent)
+	$(call handoff_expect,gds_no_block_gds,$(call handoff_gds,good) 50 20 --block block=$(handoff_case_dir)/gds/absent.gds:4,Unable to open file)
+	$(call handoff_miss,gds_block_moved,$(call handoff_gds_case,block_moved),block differs from)
+
+	@# antenna values of the abstract
+	$(call handoff_expect,antenna_good,$(call handoff_antenna_case,case_top.odb,abstract.lef,sub_block.lef,antenna_good) \
+		&& grep -q 'ANTENNAGATEAREA 0.7132' $(handoff_case_dir)/antenna_good.lef,pass)
+	$(call handoff_expect,antenna_pin_missing,$(call handoff_antenna_case,case_top.odb,abstract_short.lef,sub_block.lef,antenna_pin_missing),1 of 2 signal pins found)
+	$(call handoff_expect,antenna_bare_macro,$(call handoff_antenna_case,case_top.odb,abstract.lef,sub_block_bare.lef,antenna_bare_macro),sub_block/data_in has no antenna values)
+	$(call handoff_expect,antenna_no_database,$(call handoff_antenna_case,absent.odb,abstract.lef,sub_block.lef,antenna_no_database),iostream error)
