@@ -136,8 +136,7 @@ proc place_beside_port {inst port} {
 }
 
 # Port buffering runs before the chains exist, so each chain's ports get
-# their buffers here, beside the pins. The input buffer is kept from the
-# repair's buffer removal, which left one chain input of run 16 bare.
+# their buffers here, beside the pins.
 proc buffer_input {port} {
   set block [laf_block]
   set name input_[string map {\[ _ \] {}} $port]
@@ -145,11 +144,6 @@ proc buffer_input {port} {
   [$buffer findITerm A] connect [port_net $port]
   set net [odb::dbNet_create $block $name]
   [$buffer findITerm X] connect $net
-  # global_connect passes over a dont_touch cell, so its supplies are joined here
-  foreach supply {VDD VSS} {
-    [$buffer findITerm $supply] connect [$block findNet $supply]
-  }
-  $buffer setDoNotTouch 1
   place_beside_port $buffer $port
   return $net
 }
