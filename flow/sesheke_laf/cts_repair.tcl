@@ -140,6 +140,16 @@ utl::info FLW 926 "$moved clock sinks moved to a nearer leaf buffer of their tre
 
 # Sinks with no such buffer near them are grouped along the strip, and each
 # group gets a buffer at its centre, fed through a repeater every 400 um.
+# The chain starts as many tree levels above the leaf as it has buffers, so
+# that the group's arrival stays near the tree's.
+proc tree_parent {net} {
+  set driver [clock_driver $net]
+  if {![string match clknet_* [$net getName]] || ![is_tree_buffer $driver]} {
+    return ""
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
 set added 0
 proc add_clock_buffer {source x y} {
   upvar added added
@@ -181,10 +191,19 @@ dict for {name leaf} $leaves {
     set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
     set hops [expr {int((abs($gx - $dx) + abs($gy - $dy)) / $reach)}]
     set source $net
+    for {set level 0} {$level <= $hops} {incr level} {
+      set parent [tree_parent $source]
+      if {$parent eq "" || [tree_parent $parent] eq ""} {
+        break
+      }
+      set source $parent
+    }
+    lassign [[clock_driver $source] getAvgXY] found sx sy
+    set hops [expr {int((abs($gx - $sx) + abs($gy - $sy)) / $reach)}]
     for {set hop 1} {$hop <= $hops} {incr hop} {
       set fraction [expr {double($hop) / ($hops + 1)}]
-      set source [add_clock_buffer $source [expr {$dx + ($gx - $dx) * $fraction}] \
-        [expr {$dy + ($gy - $dy) * $fraction}]]
+      set source [add_clock_buffer $source [expr {$sx + ($gx - $sx) * $fraction}] \
+        [expr {$sy + ($gy - $sy) * $fraction}]]
     }
     set source [add_clock_buffer $source $gx $gy]
     foreach sink $group {
