@@ -142,7 +142,8 @@ proc buffer_input {port} {
   set name input_[string map {\[ _ \] {}} $port]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
   [$buffer findITerm A] connect [port_net $port]
-  set net [odb::dbNet_create $block $name]
+  # a net named as its driver makes the SPEF's name map ambiguous
+  set net [odb::dbNet_create $block ${name}_buffered]
   [$buffer findITerm X] connect $net
   place_beside_port $buffer $port
   return $net
