@@ -165,7 +165,8 @@ keep-out W/5 x H/10                        997.92 x 166.32
 =========================================  ===================
 
 The partitions are placed R0, in link order, centred on the core, at 32.16,
-1270.56, 2508.96 and 3747.36, with their lower edge at 26.46. The channels
+1270.56, 2508.96 and 3747.36, with their lower edge at 31.68, so that their
+north edge lies on the 7.2 um gcell grid (run 16). The channels
 and the margins beside the row are placement blockages, so the partitions'
 neighbours take no cells there and utilization does not count them. The four south rows take 768 port buffers
 and as many antenna cells, about 9,800 um2 over 4 x 4,979 of row, so they run
@@ -259,8 +260,8 @@ arrival. At placement, with ideal clocks, the hold slack into the SRAMs is
 After the tree the constraints are read again, so that the port delays
 count from the registers' mean arrival. Setup is then repaired in the
 functional mode with the clock-tree margin of the technology set-up
-(0.19 ns), and hold at both corners with the test controls free and a
-margin of 0.03 ns, using the kit's delay cells, which are dont-use
+(0.23 ns), and hold at both corners with the test controls free and a
+margin of 0.10 ns, using the kit's delay cells, which are dont-use
 otherwise.
 
 ==========================================  ===========  ===========
@@ -319,13 +320,211 @@ sign-off does in the functional mode, and frees them again, so that the
 hold repair after the clock tree also sees the shift paths.
 
 Corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C), with the SRAM views
-of both. Every OpenROAD step runs on six threads, so that a run repeats
-exactly. A stage reruns only when the hash of its inputs changes: RTL, SDC,
+of both. Every OpenROAD step runs on eight threads (six up to run 16), so
+that a run repeats exactly. A stage reruns only when the hash of its inputs changes: RTL, SDC,
 configuration, technology set-up, tool versions, the outline and its own
 scripts. The top's floorplan and placement read the partition's views (LEF
 and one Liberty model per corner), written from its placed database, each corner in a session of
 its own, with the constraints' ``SDC_FOR_VIEWS`` setting. The views have
 ideal clocks, so figures of the top that rest on them are estimates.
+
+Technology set-up
+-----------------
+
+The cell lists, the layer table and the first stage margins of the flow are
+generated from the installed kit by ``flow/tech/techsetup.py``. It writes
+three files, which are committed with it and name it in their first line:
+
+================  ==========================================================
+file              contents and readers
+================  ==========================================================
+``tech.mk``       the dont-use list, the hold buffers, the clock buffers and
+                  root buffer, the fanout limit, the placement and clock-tree
+                  setup margins, and the path of the layer table, as make
+                  variables that the flow's stages read
+``tech.tcl``      the same lists by group, each with its reason (the
+                  platform's group aside), the clock
+                  gate, the clock-path slew at the slow corner and the SRAM
+                  figures, sourced at the start of every OpenROAD step
+``layer_rc.tcl``  the layer table, the wire parasitics of placement
+                  estimates and the via resistances by corner, read by every
+                  OpenROAD step and by the layer RC correlation
+================  ==========================================================
+
+The generator reads the standard-cell Liberty of the slow, typical and fast
+corners, the SRAM's Liberty at the same corners and its LEF, the
+standard-cell LEF, the flow platform's technology LEF, nominal extraction
+rules, dont-use list and layer list, and the kit's minimum, nominal and
+maximum extraction rule sets. It checks that the platform's Liberty holds
+the same cells as the kit's, and stops with the file and the item when a
+file, cell, pin, arc or table is missing. It is run by hand after a change
+of the kit, and the stages whose inputs it changes then run again.
+
+Dont-use list
+~~~~~~~~~~~~~
+
+The list is built in groups, each found by a test on the slow corner's
+Liberty, and a cell is listed in the first group that takes it. The
+platform's own list comes first and gives no reasons. In ``tech.tcl`` its
+group carries none either, and the table below gives them.
+
+======================================  =================================  ==========================================
+group                                   cells (``sg13g2_``)                reason
+======================================  =================================  ==========================================
+the platform's list                     ``dfrbp_2``, ``lgcp_1``,           kept as the platform gives it. The clock
+                                        ``sighold``, ``slgcp_1``           gates are used only through the
+                                                                           ``clock_gate`` wrapper, ``sighold`` is a
+                                                                           bus keeper that the kit's Liberty marks
+                                                                           dont-use, and ``dfrbp_2`` is a flop
+                                                                           with QN
+flops with a set pin                    ``sdfbbp_1``                       no register has a set
+flops with two outputs                  ``dfrbp_1``, ``sdfrbp_1``,         registers map to ``dfrbpq`` and scan to
+                                        ``sdfrbp_2``                       ``sdfrbpq``
+latches                                 ``dlhq_1``, ``dlhr_1``,            no chain changes clock, so none needs a
+                                        ``dlhrq_1``, ``dllr_1``,           lockup latch
+                                        ``dllrq_1``
+tri-state outputs                       ``ebufn_2/4/8``, ``einvn_2/4/8``   no net has several drivers
+buffers and inverters above the         ``buf_16``, ``inv_16``             every net is held to that fanout, and a
+library's fanout limit of 8                                                larger driver only loads its own driver
+                                                                           more
+delay cells                             ``dlygate4sd1_1``,                 freed for hold repair only
+                                        ``dlygate4sd2_1``,
+                                        ``dlygate4sd3_1``
+======================================  =================================  ==========================================
+
+Delay cells are the buffers whose delay at the fast corner (0.1 ns input
+slew, 10 fF) is over 1.5 times that of the quickest buffer (``buf_16``,
+0.074 ns). The three ``dlygate4`` cells take 0.130, 0.172 and 0.300 ns, and
+every other buffer under 0.085 ns.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The hold buffers are the delay cells, slowest first: ``dlygate4sd3_1``,
+``dlygate4sd2_1``, ``dlygate4sd1_1``. Hold repair after the tree takes them
+off the dont-use list while it runs and puts them back, so no other step
+can use them.
+
+Clock cells
+~~~~~~~~~~~
+
+=======================  ========================================================  ==========================
+item                     derivation                                                value
+=======================  ========================================================  ==========================
+fanout limit             the Liberty's ``default_max_fanout``                      8
+leaf load                8 sinks at the largest clock pin capacitance of a         49.6 fF
+                         register or clock gate (4.98 fF, typical), and a leaf
+                         net of 62 um at the clock wire capacitance
+leaf net                 0.7 x sqrt(8 a), over the area a of eight scan flops at   62 um
+                         52% utilization
+clock buffers            buffers off the dont-use list whose transition at the     ``buf_2`` (99 ps),
+                         leaf load, from a 150 ps input, is within 150 ps at the   ``buf_4`` (62 ps),
+                         typical corner                                            ``buf_8`` (41 ps)
+root buffer              the strongest clock buffer                                ``buf_8``
+clock gate               the integrated clock gate with a test enable (SCE)        ``slgcp_1``
+clock-path slew, slow    150 ps times the smallest ratio of slow to typical        0.220 ns
+                         transition of the clock buffers at the leaf load
+                         (1.479), rounded down to 5 ps
+=======================  ========================================================  ==========================
+
+``sg13g2_buf_1`` reaches 184 ps at the leaf load and is left out. The
+constraints of both levels carry the fanout limit and the clock-path slew
+as typed values, equal to the generated ones.
+
+Layer table and stage margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layer table and the setup margins of placement (0.38 ns) and the clock
+tree (0.23 ns) are derived in Timing budgets, sections Wire parasitics and
+Stage margins. The table's one fitted input is the track use on each layer.
+The partition's comes from a least-squares fit to the extracted nets of both
+levels of run 14. The top has a track use of its own, centred on its long
+nets of run 16, and the flow takes the top's table whenever the loaded block
+is the top. The margins follow from the partition's table, and grew from
+0.34 and 0.19 ns to 0.38 and 0.23 ns when that table was fitted (run 16).
+They are the same at both levels.
+
+The later stages' margins are settings of each level, not of the
+generator, and rest on runs. Repair on the global routes works to 0.30 ns
+in the partition and to 0.15 ns at the top. The partition's worst path lost
+0.44 ns from the global route to extraction in run 12, and the fitted table
+removes only about a third of that. Hold repair after the tree works to
+0.10 ns at both levels, since 0.03 ns left -19 ps at the fast corner in
+run 10.
+
+Correlation
+~~~~~~~~~~~
+
+Two of the project's checks measure the set-up against each routed level.
+The layer RC correlation (``make rc-correlation-LEVEL``) is measured as the
+specification sets out in section Layer RC correlation. Every routed net
+over 100 um gets the table's capacitance for its length on each layer, which
+is compared with its extracted capacitance, and 90% of the nets must lie
+within 10%. The stage-margin check (``make stage-margins-LEVEL``) times the
+functional mode at the slow corner after placement, after the tree and on
+the routed, extracted layout. It passes when no endpoint that met the
+stage's margin misses by more than 100 ps after routing.
+
+=================================================  ===============  ===============  ===============  =======
+figure                                             run 14           run 16           run 17           target
+=================================================  ===============  ===============  ===============  =======
+partition, nets within 10%, typical                24.2% of 5,564   57.1% of 5,662   57.1%            90%
+partition, nets within 10%, slow and fast          22.8%, 23.9%     57.2%, 57.2%                      90%
+partition, mean and spread of the error            -15.0%, 13.3%    +3.7%, 14.9%
+top, nets within 10%, typical                      6.1% of 4,355    42.5% of 4,363   68.3% of 4,363   90%
+top, nets within 10%, slow and fast                5.8%, 6.3%       40.1%, 46.0%     67.1%, 65.7%     90%
+top, mean and spread of the error                  26% low          -4.2%, 17.6%
+partition, endpoints over 100 ps, placement and    1, 1             0, 0                              0
+tree
+top, endpoints over 100 ps, placement and tree     62, 62           12, 12           2, 2             0
+=================================================  ===============  ===============  ===============  =======
+
+The error is table over extraction less one, and its spread is one standard
+deviation over the nets. Runs 14 and 16 measured their own layouts. Run 17
+built no layout. It measured run 16's layouts again with the top's own
+table and with the constraints that give the top's register read path two
+cycles.
+
+The layer RC target is missed at both levels after three attempts, each
+measured on run 16's layouts at the typical corner (runs, record 17):
+
+================================================  ==========  ==========
+layer table                                       partition   top
+================================================  ==========  ==========
+kit rules at an even 30% track use (run 14)       23.1%       6.0%
+one least-squares fit to both levels (run 16)     57.1%       42.5%
+the top with a track use of its own (run 17)      57.1%       68.3%
+================================================  ==========  ==========
+
+The best figures are 57.1% (partition) and 68.3% (top), with the tables
+that the flow now uses. What limits them is how much of each net's length
+runs beside another wire on the next track of its layer. That share sets
+the error (correlation -0.84 in the partition, -0.75 at the top), it is
+settled only by detailed routing, and it spreads far wider from net to net
+than the 0.11 about the assumed share within which one capacitance per
+layer keeps a net within 10%. Two values per layer, one for a lone wire and
+one for a wire with neighbours on both sides, would put 98.5% and 96.0% of
+the nets within 10%, but only with each net's own share, which the flow
+does not know before routing.
+
+The stage margins hold in the partition (run 16). At the top, all 12
+endpoints that broke the rule in run 16 were on the register read path into
+``u_regs/ack_rdata`` (worst ``ack_rdata[25]``, +0.515 ns after placement and
+-0.294 ns after routing). That path runs from the register block through the
+mask readback of the map assembler, whose 18 mask words lie along the
+strip, and back, and it lost up to 1.08 ns from placement to routing. A
+placement margin of 0.97 ns (0.86 ns after the tree) would have been needed,
+over 13% of the cycle on every endpoint. A trial of run 16 with a margin of
+0.45 ns on the global routes still lost 0.58 ns on it from the global route
+to extraction. The constraints now give the path from the command address
+two cycles, with an assertion that covers it. Two endpoints remain in run 17
+(``ack_rdata[4]`` and ``ack_rdata[14]``, +1.82 ns after placement and
+-0.13 ns after routing), and they would need a placement margin of 1.85 ns.
+Their paths start at ``u_regs/reg_write``, which also drives the register
+bus to the four partitions. After routing its first buffer alone takes
+1.12 ns on that load, and the capturing register's clock arrives 0.42 ns
+before the launching one. The best figure is therefore 2 endpoints, limited
+by the long nets of the strip that no estimate before routing sees.
 
 Floorplan check
 ---------------

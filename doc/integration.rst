@@ -1,0 +1,470 @@
+Sesheke-LAF integration notes
+=============================
+
+Sesheke-LAF is delivered as one hard block, ``sesheke_laf``, for the
+concentrator chip. It is 4989.60 um wide and 1663.20 um tall in IHP SG13G2
+and holds four placed instances of the hardened ``link_partition``
+(``u_part0`` to ``u_part3``) and the top's own logic. The receiver PHYs lie
+south of it, the trigger logic north of it, and the AHB fabric and the
+chip's clock and reset sources to the west. The function and the register
+map are in the Sesheke-LAF specification and the Sesheke-LAF interface. The
+block is not yet signed off (see `Open items`_).
+
+Figures in these notes come from the routed layouts of run 16 and from the
+sign-off command's results on them, unless a table says otherwise. Each
+table names its run, so that a later run replaces its figures in place.
+
+Link count
+----------
+
+Each partition serves 24 links, so the block serves 96 front-end chips and
+drives a chip map of 576 bits and a status of 192 bits. The concentrator was
+first planned for the 128 chips of one detector sector. Trial synthesis put
+a partition of 32 links at about 64,000 logic cells against 17,000 planned,
+so the link count was set to 24 (the specification, section Rates and
+sizes). The experiment therefore needs a third more concentrators than
+128 links each would give, and the trigger logic must take a 576-bit map in
+place of a 768-bit one. ``LINKS`` (0x00C) reads 96.
+
+Outline and keep-out
+--------------------
+
+====================================  ====================================  ===
+item (um)                             value                                 run
+====================================  ====================================  ===
+outline                               0 to 4989.60 by 0 to 1663.20          16
+core                                  5.28 to 4984.32 by 7.56 to 1655.64    16
+keep-out, north-east corner           x 3991.68 to 4989.60,                 16
+                                      y 1496.88 to 1663.20
+                                      (997.92 by 166.32)
+partitions, R0, lower edge y 31.68    x 32.16, 1270.56, 2508.96, 3747.36,   16
+                                      each 1209.60 by 1451.52
+channels between partitions           28.80                                 16
+====================================  ====================================  ===
+
+The keep-out is reserved for the chip's process monitor and its ESD clamp.
+It is a hard placement blockage and a routing obstruction on all seven
+layers (Metal1 to TopMetal2). The block puts no cell, pin, wire or supply
+shape in it, and its TopMetal2 straps stop 2.00 um short of its west edge.
+The keep-out lies inside the block's rectangle, and the block's LEF
+obstructs that whole rectangle on every layer, the keep-out included. The
+chip must open the keep-out in its own copy of the abstract, and its
+floorplan must let the monitor and the clamp overlap the block's outline
+there.
+
+The fill cells along the keep-out's west edge are drawn with their n-well and
+p-implant reaching up to 0.24 um past the edge (x 3991.92), as every cell
+does beyond its own boundary. The monitor must keep the kit's well spacing
+from that edge.
+
+Pins
+----
+
+Every signal pin is a 0.20 um by 1.00 um rectangle on the outline, on the
+routing tracks, with its full length inside the block. Where two layers are
+named, neighbouring pins alternate between them. The spans are those of the
+routed layout of run 16.
+
+==========================================  =====  ======  =====================  ==============
+ports                                       count  edge    span (um)              layers
+==========================================  =====  ======  =====================  ==============
+``phy_sample``, bit 0 at the west end       768    south   x 40.32 to 4948.32     Metal2
+``map_strobe``, ``cal_trigger``, then per   770    north   x 7.68 to 3968.64      Metal2, Metal4
+link 6 ``map_bits`` and 2 ``map_status``
+``scan_in``, ``scan_out``                   40     west    y 1487.22 to 1530.06   Metal3, Metal5
+``scan_en``, ``test_mode``, ``core_clk``,   9      west    y 1531.32 to 1539.72   Metal3, Metal5
+``core_rst_n``, ``bx_strobe``,
+``cal_start``, ``hclk``, ``hresetn``,
+``hsel``
+``haddr``, ``htrans``, ``hwrite``,          105    west    y 1540.98 to 1654.80   Metal3, Metal5
+``hsize``, ``hwdata``, ``hready``,
+``hrdata``, ``hreadyout``, ``hresp``
+``VDD``, ``VSS``                            28     face    the TopMetal2 straps   TopMetal2
+                                            each
+==========================================  =====  ======  =====================  ==============
+
+Each ``phy_sample`` pin lies straight below the partition pin that takes the
+bit, so the samples of link L enter under the partition that serves it. The
+last map pin is 23 um west of the keep-out. The west pins all lie beside the
+top's logic strip, north of the partitions.
+
+The constraints drive every input from an ``sg13g2_buf_4`` and load every
+output with 20 fF. The chip's drivers and loads must be no weaker and no
+heavier, or the port budgets must be checked again with the chip's own.
+
+``haddr[31:12]`` and ``htrans[0]`` reach no cell, since the slave decodes
+only ``haddr[11:0]`` and needs only ``htrans[1]``. They may be left open or
+tied.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partition's view is also delivered, for the top's own checks and for
+reuse. Its coordinates are its own, with the origin at its south-west
+corner.
+
+==========================================  =====  ======  =====================  ==============
+ports                                       count  edge    span (um)              layers
+==========================================  =====  ======  =====================  ==============
+``sample_in``, bit 0 at the west end        192    south   x 8.16 to 1200.96      Metal2
+clock, reset, crossing, scan, register      281    north   x 5.28 to 223.20       Metal2, Metal4
+bus, then per link 6 ``frame_bits`` and 2
+``frame_status``
+``VDD``, ``VSS``                            24     face    the TopMetal1 straps   TopMetal1
+                                            each
+==========================================  =====  ======  =====================  ==============
+
+Power
+-----
+
+The block has one supply, VDD at 1.2 V, and ground VSS. Its supply pins are
+its horizontal TopMetal2 straps, 5.00 um wide, one VDD and one VSS in each
+60.00 um, which run across the whole outline and end on its west and east
+edges (run 16). The five straps that pass the keep-out end at x 3989.68 and
+reach only the west edge. A thinner VDD strap (2.00 um) runs at y 9.00 to 11.00 from
+x 40.98 to 4983.18.
+
+=======  ==========================================  =================================
+net      lower edges of the 5.00 um straps (y, um)   length
+=======  ==========================================  =================================
+VSS      15.06 + 60k, k = 0 to 24                    full width
+VSS      1515.06, 1575.06, 1635.06                   x 0 to 3989.68
+VDD      45.06 + 60k, k = 0 to 24                    full width
+VDD      1545.06, 1605.06                            x 0 to 3989.68
+=======  ==========================================  =================================
+
+Below the straps, the top has vertical TopMetal1 straps (3.00 um, a pair in
+each 50.40 um) over its own rows and Metal1 rails on every row. Each
+partition's supply pins are its vertical TopMetal1 straps (3.00 um, one VDD
+and one VSS in each 50.40 um, 24 of each), and the top's TopMetal2 straps
+join them by vias wherever they cross. Inside a partition, Metal5 straps
+join the SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD,
+``VSS!`` to VSS) to the TopMetal1 straps.
+
+TopMetal2 is the kit's top routing layer, so the chip cannot drop vias onto
+the straps from above. It feeds them in TopMetal2 at the block's west and
+east edges, where every strap ends on the outline, and must feed each strap
+at both ends, and the five straps beside the keep-out at the west end.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The 2.5% limit per rail is shared as 1.0% inside a partition and 1.5% in the
+top, since the drops add. Sign-off analyses each level with the workload's
+power at the typical corner, at 1.2 V, and holds the level's own supply pins
+at the ideal supply (the partition's TopMetal1 straps, the top's TopMetal2
+straps along their whole length).
+
+==============  ====  ==============  ===========  =====  ===================================  ===
+level           rail  drop            share        limit  worst instance                       run
+==============  ====  ==============  ===========  =====  ===================================  ===
+link_partition  VDD   0.754 mV        0.063%       1.0%   ``input761``                         16
+link_partition  VSS   0.811 mV        0.068%       1.0%   ``u_store1/hold17338``               16
+sesheke_laf     VDD   1.705 mV        0.142%       1.5%   ``clkbuf_5_5_2_core_clk_regs``       16
+sesheke_laf     VSS   1.170 mV        0.097%       1.5%   ``clkbuf_leaf_7_core_clk``           16
+both levels     VDD   2.459 mV        0.205%       2.5%                                        16
+both levels     VSS   1.981 mV        0.165%       2.5%                                        16
+==============  ====  ==============  ===========  =====  ===================================  ===
+
+The top's analysis holds every TopMetal2 strap at the supply along its whole
+length. When the chip feeds the straps at their ends only, each strap also
+drops along its own length. At the workload's 225 mA (270.1 mW at 1.2 V)
+shared by 27 VDD straps, a strap carries about 8.3 mA. At 14.5 mohm per
+square, the value that sign-off's grid analysis takes for TopMetal2, a
+4989.60 um strap of 5.00 um has 14.5 ohm, and fed at both ends it drops
+I R / 8, about 15 mV (1.25%). With the top's own 0.14% that stays within
+the top's 1.5% share, but with little in hand. This is an estimate for a
+uniform load, not an analysis, and the chip's own grid analysis must
+confirm it with its real feed points.
+
+Workload power
+~~~~~~~~~~~~~~
+
+The power is that of the bench's sustained workload (15.6 us with all 96
+links busy), in the functional mode at the typical corner, with activity
+from a simulation without cell delays, so glitch power is left out.
+
+==============  ==========  =================================================  ===
+level           power       of which                                           run
+==============  ==========  =================================================  ===
+link_partition  65.1 mW     clock 21.4, registers 26.6, logic 8.0 and SRAMs    16
+                            9.1 mW, with 0.012 mW of leakage
+sesheke_laf     270.1 mW    four partitions 260.4 mW and the top's own cells   16
+                            9.7 mW (clock 6.2, registers 2.5, logic 1.0 mW)
+==============  ==========  =================================================  ===
+
+Clocks
+------
+
+==========  =============  =========================  ==============================
+clock       pins           frequency                  shift mode
+==========  =============  =========================  ==============================
+core_clk    ``core_clk``   136 MHz (7.352 ns)         25 MHz (40 ns)
+hclk        ``hclk``       50 MHz (20 ns),            25 MHz (40 ns)
+                           asynchronous to core_clk
+==========  =============  =========================  ==============================
+
+The block's trees are built and closed inside it. The clock reaches the
+registers of each level with the latencies below, read from the routed
+layouts of run 16 by the project's clock report with sign-off's extraction.
+The partition's figures count from its own ``core_clk`` pin, and the top's
+from the top's pins, with the partitions read as their timing models.
+
+===============  ========  =======  ========  =========  ========  ===
+level            clock     corner   min (ns)  mean (ns)  max (ns)  run
+===============  ========  =======  ========  =========  ========  ===
+link_partition   core_clk  slow     1.950     2.156      2.468     16
+link_partition   core_clk  typical  1.212     1.337      1.560     16
+link_partition   core_clk  fast     0.813     0.890      1.061     16
+sesheke_laf      core_clk  slow     4.119     4.390      4.684     16
+sesheke_laf      core_clk  typical  2.521     2.732      2.915     16
+sesheke_laf      core_clk  fast     1.665     1.830      1.955     16
+sesheke_laf      hclk      slow     0.530     0.541      0.557     16
+sesheke_laf      hclk      typical  0.326     0.334      0.341     16
+sesheke_laf      hclk      fast     0.211     0.218      0.225     16
+===============  ========  =======  ========  =========  ========  ===
+
+The timing models that ``make handoff`` writes give the insertion delay at
+each clock pin as its minimum and maximum clock-tree paths (rising edge),
+with the pin's capacitance. The top's tree reaches the partitions'
+``core_clk`` pins 1.85 to 2.02 ns after its own pin at the slow corner, and
+balances them against the partition's model.
+
+===============  ========  =======  ==============  ==============  ==========  ===
+model            clock     corner   min path (ns)   max path (ns)   pin (fF)    run
+===============  ========  =======  ==============  ==============  ==========  ===
+link_partition   core_clk  slow     1.181           2.175           184         16
+link_partition   core_clk  typical  0.756           1.410           167         16
+link_partition   core_clk  fast     0.519           0.982           151         16
+sesheke_laf      core_clk  slow     1.478           4.314           301         16
+sesheke_laf      core_clk  typical  0.995           2.728           272         16
+sesheke_laf      core_clk  fast     0.686           1.856           243         16
+sesheke_laf      hclk      slow     0.416           0.444           49          16
+sesheke_laf      hclk      typical  0.264           0.279           45          16
+sesheke_laf      hclk      fast     0.178           0.191           41          16
+===============  ========  =======  ==============  ==============  ==========  ===
+
+The models start at the clock pin itself. The register figures above also
+count the ``sg13g2_buf_4`` that the constraints put on every input, clocks
+included, so they read later than the models' paths.
+
+Every port budget counts from the mean clock arrival at the block's own
+registers. The chip meets the budgets of the specification (inputs 2.9 ns
+for ``phy_sample``, 3.3 ns for ``bx_strobe`` and ``cal_start``, outputs
+3.7 ns for the map, 10 ns for AHB) only when the registers outside that
+launch and capture these ports see their clock with the same latency as the
+block's registers. The chip's tree must therefore reach ``core_clk`` at the
+block's pin 4.39 ns (slow), 2.73 ns (typical) or 1.83 ns (fast) before it
+reaches the PHYs' sample registers and the trigger logic's map registers,
+and ``hclk`` 0.54, 0.33 or 0.22 ns before the fabric's registers. Any
+difference comes out of, or adds to, those budgets one for one. The block's
+latency changes by 2.6 ns from the slow to the fast corner, so the chip's
+balancing tree must be built from the same kit's cells to track it.
+
+Resets
+------
+
+==============  ==========  ==============================  ==========================
+reset           asserted    released                        minimum low
+==============  ==========  ==============================  ==========================
+``core_rst_n``  low, at     through two-flop synchronizers  four hclk cycles (80 ns)
+                any time    in the top and in each
+                            partition, at any time
+``hresetn``     low, at     through a two-flop              four hclk cycles (80 ns)
+                any time    synchronizer, at any time
+==============  ==========  ==============================  ==========================
+
+Both resets are asserted asynchronously and released through the block's
+own synchronizers, so the chip need not align either release to a clock.
+There is no required order. Either reset can be released first, both can be
+held together, and each can be pulsed alone in mid-traffic. The core logic
+starts two core_clk cycles after ``core_rst_n`` rises, and the map shows no
+data for the first 64 crossings after that. The first AHB transfer may
+start at the third hclk edge after ``hresetn`` rises, and not earlier. A
+transfer while the core is in reset ends with ERROR (see below). Inside the
+block each reset reaches every register within one core_clk cycle of the
+pin (7.1 ns, in the top's constraints). In test mode the synchronizers pass
+the pins straight through, so that the tester controls every reset.
+
+AHB at the pins
+---------------
+
+The slave holds ``hreadyout`` low in the data phase while the request
+crosses to the core domain and the answer crosses back, each through a
+two-flop synchronizer and one more register. The counts below follow from
+the RTL at 136 MHz and 50 MHz. They do not depend on the phase between the
+clocks, because the answer always reaches the hclk synchronizer at least
+4 ns from an hclk edge.
+
+======================================================  ============================  ========
+transfer                                                wait states                   response
+======================================================  ============================  ========
+IDLE or BUSY                                            0                             OKAY
+top register (ID, CTRL, STATUS, LINKS, MASK, ARRIVAL)   10                            OKAY
+partition register (LINK_CFG, LINK_ERR, THRESHOLD)      11                            OKAY
+unmapped address                                        11, the last with ``hresp``   ERROR
+                                                        high
+size other than 32 bits, unaligned address, or core     1, with ``hresp`` high        ERROR
+in reset when the transfer starts
+core reset during the data phase                        ``hresp`` rises two or three  ERROR
+                                                        hclk cycles after the pin
+transfer at the third hclk edge after ``hresetn``       one more than above           as above
+rises
+======================================================  ============================  ========
+
+The bench's reset tests printed 10 wait states for writes to a top register
+and 11 for the first access after ``hresetn`` (the sign-off bench of
+run 16). Only one transfer is outstanding at a time, and ERROR is the usual
+two-cycle response. The chip's fabric must allow at least 12 wait states
+before it takes a transfer as lost.
+
+Scan
+----
+
+Every flip-flop of the block is a scan flip-flop on one of 20 chains, from
+``scan_in[k]`` to ``scan_out[k]``, with ``scan_en`` and ``test_mode``
+beside them on the west edge. No chain changes clock. The chains of the partitions pass through the top's
+``scan_in`` and ``scan_out`` with no flip-flop of the top on them.
+
+==========  ===================================  =========  ===============  ===
+chains      contents                             clock      length           run
+==========  ===================================  =========  ===============  ===
+0 to 15     partition p = k div 4, its chain     core_clk   1,716 each       16
+            k mod 4
+16 to 18    the top's core_clk registers         core_clk   745, 746, 746    16
+19          the top's hclk registers             hclk       96               16
+==========  ===================================  =========  ===============  ===
+
+The longest chain sets the shift length at 1,716 cycles. Every chain was
+shifted through the routed netlist of run 16 by the project's scan shift
+check.
+
+=======  =============  ===========  ======================================
+mode     ``test_mode``  ``scan_en``  clocks
+=======  =============  ===========  ======================================
+func     0              0            core_clk 136 MHz, hclk 50 MHz
+shift    1              1            both at 25 MHz
+=======  =============  ===========  ======================================
+
+In the shift mode the scan ports have 10 ns of the 40 ns cycle outside the
+block, and ``scan_en`` and ``test_mode`` are timed as inputs of core_clk.
+While ``test_mode`` is high the SRAMs are disabled and the reset
+synchronizers are bypassed. Outside the shift mode ``scan_out`` carries no
+function, and the chains that end on an SRAM read capture register (3, 7, 11
+and 15) are unknown after reset until the stores have been written.
+
+Antenna values at the boundary
+------------------------------
+
+The kit's antenna rules use the OXIDE1 model. The LEF of each level gives
+every pin its gate area, its diffusion area, and the metal and cut areas
+inside the level on each layer, so that the chip's router checks its own
+wires to the pin against them. The figures below are read from the routed
+top of run 16.
+
+==============================================  ===============  ==================  =============
+top-level pins                                  gate area (um2)  diffusion (um2)     metal inside,
+                                                                                     largest (um2)
+==============================================  ===============  ==================  =============
+``phy_sample``                                  0.1807           0                   5.1
+``bx_strobe``                                   0.1092           0                   2.1
+``cal_start``                                   0.1092           2.0154 (diode)      88
+``core_clk``                                    1.4508           0                   389
+``core_rst_n``                                  0.3146           0                   5.3
+``hclk``                                        0.7254           0                   59
+``hresetn``, ``hsel``, ``hready``,              0.1807           0                   18
+``hwrite``, ``hsize``, ``hwdata``,
+``htrans[1]``, ``scan_en``
+``haddr[11:0]``                                 0.1807           0, or 2.0154 on     83
+                                                                 bits 2, 6, 10, 11
+``haddr[31:12]``, ``htrans[0]``                 none             none                none
+``test_mode``                                   0.2132           0                   4.1
+``scan_in``                                     0.1092 to        0, or 2.0154 on     562
+                                                0.7254           12 chains
+``map_bits``, ``map_status``, ``cal_trigger``,  0                0.7086              198
+``hrdata``, ``hreadyout``, ``hresp``
+``map_strobe``                                  0                0.7068              223
+``scan_out``                                    0                0.7068 to 2.8272    460
+==============================================  ===============  ==================  =============
+
+The scan ports carry the long wires between the west edge and the
+partitions, hence their metal areas.
+
+The partition's inputs have 0.1092 um2 of gate (a delay cell) on
+``sample_in``, ``xing_phase``, ``xing_rephase``, ``reg_req``,
+``reg_write`` and ``scan_in``, 0.1807 um2 on the other inputs and 1.4508
+um2 on ``core_clk``. Its outputs have 0.7086 um2 of diffusion (0.7068 on
+``scan_out``), and ``reg_rdata[31:16]``, which are tied low, 0.2992 um2.
+``reg_wdata[31:16]`` reach no cell.
+
+Views
+-----
+
+``make handoff`` writes the views of each level to
+``build/handoff/LEVEL/``, from the routed layout of that level.
+
+=============================  ===================================================================
+view                           contents
+=============================  ===================================================================
+GDS                            the whole layout, with cells, routing and the supply grid. The top's
+                               holds the partition's layout as a cell placed four times, and the
+                               partition's holds the SRAM's layout from the kit. No metal fill.
+LEF                            an abstract with the outline, every signal pin with its layer and
+                               rectangle, the supply pins (TopMetal2 straps at the top, TopMetal1
+                               straps in the partition), an obstruction over the rest of the
+                               outline on every layer, and the antenna values above
+Liberty, slow, typical, fast   a timing model of the routed level with its extraction. It has
+                               setup and hold at every input and clock to output at every output
+                               against its clock, the minimum and maximum clock-tree paths at the
+                               clock pins, and pin capacitances, but no power data.
+netlist                        the routed gate-level netlist without supply connections, for
+                               timing and simulation
+netlist with supplies          the same with VDD and VSS on every cell and macro, for LVS and for
+                               checks that need the supplies
+SPEF, slow, typical, fast      the extraction with the nominal extraction rules, its capacitance
+                               scaled by 1.12 at the slow corner and 0.88 at the fast, as sign-off
+                               scales it
+SDC, func and shift            the level's constraints per mode as the timer read them, with the
+                               port delays referred to a register clock pin at the mean arrival,
+                               so they need no script of the project
+=============================  ===================================================================
+
+Corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
+-40 C). The SRAM's fast views are at -55 C, the nearest the kit gives.
+
+Open items
+----------
+
+The block is not signed off. Run 16 leaves these items, each standing in
+the sign-off pending list with its figure:
+
+* The top misses setup by 0.294 ns at the slow corner at 22 endpoints, all
+  on the register read path into ``u_regs/ack_rdata``. Since run 16 the
+  constraints give that path two cycles, with an assertion that covers it
+  (the specification, section Changes after the freeze).
+* 34 nets of the top break the antenna rule after detailed routing. The
+  top's flow now repairs antennas after routing too.
+* One leaf net of the top's core_clk tree spans 1.8 mm and has 640 ps of
+  clock slew at the typical corner, against 150 ps.
+* ``scan_in[18]`` reaches its first flip-flop with no port buffer, and
+  one net of the top has a slew of 2.583 ns against 2.507 at the slow
+  corner.
+* Three SRAM data inputs in each partition's channel have a slew 11 ps over
+  the macro's limit at the slow corner.
+* The layer RC table misses its target at both levels, and the stage
+  margins at the top (the Sesheke-LAF implementation plan, section
+  Technology set-up).
+
+These were not checked, or not checked here:
+
+* Metal density. Neither level has metal fill, and sign-off's DRC did not
+  check density. The chip's fill must cover the block.
+* The SRAM's inside, which DRC and LVS read as the kit's black box.
+* The scan capture cycle (``test_mode`` high, ``scan_en`` low), which is
+  not a mode of the constraints and was not timed.
+* The along-strap drop of the TopMetal2 grid with the chip's real feed
+  points (see `Static IR drop`_).
+* The chip's clock balance against the block's insertion delay (see
+  `Clocks`_).
+* The chip's handling of the keep-out, which the block's LEF obstructs on
+  every layer (see `Outline and keep-out`_).
