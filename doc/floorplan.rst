@@ -320,7 +320,7 @@ sign-off does in the functional mode, and frees them again, so that the
 hold repair after the clock tree also sees the shift paths.
 
 Corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C), with the SRAM views
-of both. Every OpenROAD step runs on eight threads (six up to run 16), so
+of both. Every OpenROAD step runs on eight threads (six up to run 19), so
 that a run repeats exactly. A stage reruns only when the hash of its inputs changes: RTL, SDC,
 configuration, technology set-up, tool versions, the outline and its own
 scripts. The top's floorplan and placement read the partition's views (LEF

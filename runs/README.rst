@@ -1,8 +1,8 @@
 Implementation runs
 ===================
 
-Every run was made with ``flow.mk`` on six threads up to run 16 and on eight
-from run 19, from the RTL and
+Every run was made with ``flow.mk`` on six threads up to run 19 and on eight
+from run 20, from the RTL and
 constraints in the working tree at the time, which changed during the day.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 220 ps of
 setup uncertainty, on ideal clocks and placement parasitics. From run 4 on it
