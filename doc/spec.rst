@@ -471,7 +471,10 @@ loss and regain of lock, the loopback frame with a round trip per link, an
 AHB-Lite master, and a scoreboard. Its assertions cover the store's
 invariants: no word is read at the edge at which it is written, no retiming
 entry or packing byte is overwritten before it is used, and every frame
-reaches the map exactly d crossings after its tag.
+reaches the map exactly d crossings after its tag. A second testbench
+(``link_partition_tb``) drives one partition from the model's cases and
+compares its frame outputs and status with the model in every cycle, which
+shows loads that the map's sampling hides.
 
 Layer RC correlation
 ~~~~~~~~~~~~~~~~~~~~

@@ -256,7 +256,7 @@ class Link:
                     self.events.append(('unlock', tag))
             else:
                 self.run_errors = 0
-            bits = self.shift & FASTOR_MASK if status == STATUS_VALID else 0
+            bits = self.shift & FASTOR_MASK if status in (STATUS_VALID, STATUS_TEST) else 0
             frame = (tag, status << 6 | bits)
         self.frame = frame
 

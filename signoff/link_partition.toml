@@ -92,3 +92,11 @@ reason = "every partition register is at most 16 bits wide, and reserved bits re
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "every partition register is at most 16 bits wide, and writes to reserved bits are ignored"
+
+# The map samples the frame outputs at one phase, so a load in other cycles shows only
+# at the partition's pins. The cases compare them with the model in every cycle.
+[[extra_bench]]
+top = "link_partition_tb"
+files = ["tb/link_partition_tb.sv"]
+plusargs = ["+test=model_case +case=partition", "+test=model_case +case=partition_lock",
+            "+test=model_case +case=partition_even +threshold=1", "+test=model_case +case=partition_odd"]

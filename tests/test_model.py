@@ -1,4 +1,5 @@
 import random
+import re
 import sys
 import traceback
 from functools import lru_cache
@@ -446,6 +447,78 @@ def test_case_map_follows_its_sources():
                        and (status != STATUS_VALID or source.frames[index] & 0x3F == bits)}
             latencies = matches if latencies is None else latencies & matches
             assert latencies, f'link {link} does not keep one latency at crossing {crossing}'
+
+
+
+def test_lock_case_files_are_current_and_show_every_first_locked_frame():
+    built = gen_cases.build_lock_case()
+    assert gen_cases.LOCK_IN.read_text() == gen_cases.file_text(built['in_lines'])
+    assert gen_cases.LOCK_OUT.read_text() == gen_cases.file_text(built['out_lines'])
+    links = len(built['notes'])
+    assert len(built['in_lines'][0]) == 2 * links + 1 and len(built['out_lines'][0]) == 2 * links
+    assert built['late_shown'] == list(range(links))
+
+
+@lru_cache(maxsize=None)
+def partition_case(name):
+    return gen_cases.build_partition_case(name)
+
+
+def test_partition_case_files_are_current():
+    for name in gen_cases.PARTITION_CASES:
+        built = partition_case(name)
+        case_in, case_out = gen_cases.partition_case_paths(name)
+        assert case_in.read_text() == gen_cases.file_text(built['in_lines']), name
+        assert case_out.read_text() == gen_cases.file_text(built['out_lines']), name
+        assert len(built['in_lines'][0]) == 49 and len(built['out_lines'][0]) == 48
+
+
+def test_partition_case_covers_relock_slips_and_masking():
+    counts = partition_case('partition')['counts']
+    assert counts['unlock'] >= 3 and counts['mask'] == 1
+    assert counts['slip_hunting'] >= 6 and counts['late_lock_shown'] >= 1
+
+
+def test_lock_case_shows_every_first_locked_frame_after_the_fill():
+    built = partition_case('partition_lock')
+    assert built['late_shown'] == list(range(len(built['notes'])))
+
+
+def test_even_case_locks_every_link_unmasked_at_threshold_1():
+    built = partition_case('partition_even')
+    assert built['counts']['mask'] == 0 and built['counts']['unlock'] == 0
+    links = len(built['notes'])
+    last = int(built['out_lines'][-1], 16)
+    for link in range(links):
+        assert (last >> (6 * links + 2 * link)) & 3 == STATUS_VALID, link
+
+
+def test_odd_case_gives_every_link_an_odd_deciding_round():
+    built = partition_case('partition_odd')
+    for note in built['notes']:
+        cycles = int(re.search(r'(\d+) cycles in the deciding round', note).group(1))
+        assert cycles % 2 == 1, note
+
+
+def test_partition_frame_outputs_load_only_after_phase_3():
+    for name in gen_cases.PARTITION_CASES:
+        built = partition_case(name)
+        for cycle in range(1, len(built['out_lines'])):
+            if built['out_lines'][cycle] != built['out_lines'][cycle - 1]:
+                assert int(built['in_lines'][cycle - 1][0], 16) & 3 == 3, (name, cycle)
+
+
+def test_loopback_frame_keeps_its_bits_at_the_partition():
+    built = partition_case('partition')
+    links = len(built['notes'])
+    shown = set()
+    for line in built['out_lines']:
+        value = int(line, 16)
+        for link in range(links):
+            status = (value >> (6 * links + 2 * link)) & 3
+            if status == STATUS_TEST:
+                shown.add((value >> (6 * link)) & 0x3F)
+    assert shown == {LOOPBACK_FRAME & 0x3F}
 
 
 def main():
