@@ -51,12 +51,17 @@ netlist-sesheke_laf: $(PARTITION_STUB)
 
 # every level from its sources to GDS, the sign-off command whole at each
 # level, and the project's own checks; the result goes to runs/
-.PHONY: signoff signoff-link_partition
-signoff: signoff-link_partition final-sesheke_laf
-	SIGNOFF_DONE=link_partition scripts/signoff_all.sh
+.PHONY: signoff signoff-link_partition signoff-sesheke_laf
+signoff: signoff-link_partition signoff-sesheke_laf
+	scripts/signoff_all.sh
 
-# the partition's sign-off runs beside the top's layout under make -j, and
-# signoff_all.sh judges its verdict with the top's
+# Each level's sign-off and own checks run as soon as its layout is built, so
+# the partition's run beside the top's layout under make -j. A failing phase
+# stops nothing here: the table that closes make signoff judges every row.
 signoff-link_partition: final-link_partition views-link_partition
-	mkdir -p build/signoff_all
-	signoff run signoff/link_partition.toml --record > build/signoff_all/signoff_link_partition.log 2>&1 || true
+	rm -f build/signoff_all/rows_link_partition
+	scripts/signoff_all.sh link_partition || true
+
+signoff-sesheke_laf: final-sesheke_laf signoff-link_partition
+	rm -f build/signoff_all/rows_sesheke_laf
+	scripts/signoff_all.sh sesheke_laf || true

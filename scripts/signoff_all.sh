@@ -1,26 +1,21 @@
 #!/usr/bin/env bash
 # Sign-off of every level and the project's own checks on the built layouts.
-# make signoff builds both levels to GDS first. The sign-off command runs
-# whole at the partition and then at the top, each recording its figures in
-# runs/signoff.csv; then the own checks run on the final databases and on
-# sign-off's layout export. The verdicts and statuses, with the commit, go to
-# runs/signoff_result.rst.
 #
-# Exit status: 0 when every level is SIGNOFF PASS or OPEN and every own check
-# passed or stands under a key of its own in signoff/pending.
+#   signoff_all.sh LEVEL   the sign-off command whole at LEVEL, recording its
+#                          figures in runs/signoff.csv, then the level's own
+#                          checks; rows go to build/signoff_all/rows_LEVEL
+#   signoff_all.sh         the result table of both levels' rows, with the
+#                          commit, in runs/signoff_result.rst
+#
+# make signoff runs the partition's phase beside the top's layout, then the
+# top's, then the table. Exit status: 0 when the level is SIGNOFF PASS or OPEN
+# and every own check passed or stands under its key in signoff/pending.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 LOGS=build/signoff_all
 RESULT=runs/signoff_result.rst
 mkdir -p "$LOGS"
-commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
-  commit="$commit (with uncommitted changes)"
-fi
-
-rows=()
-bad=0
 
 # An own check's failure is pending under a row keyed CHECK, or under rows
 # keyed CHECK:RULE that name every rule the check's log fails ("FAIL  RULE:").
@@ -35,40 +30,73 @@ pending_own() {
   [ "$failed" -eq 1 ]
 }
 
-# levels named in SIGNOFF_DONE were signed off by make already, into the same log
-for level in link_partition sesheke_laf; do
-  log=$LOGS/signoff_$level.log
-  if [[ " ${SIGNOFF_DONE:-} " != *" $level "* ]]; then
-    signoff run signoff/$level.toml --record >"$log" 2>&1
-  fi
+# checks in one group share built inputs and run in turn; groups run side by side
+declare -A groups
+groups[link_partition]="clock-report-link_partition,clock-slew-link_partition
+  rc-correlation-link_partition,stage-margins-link_partition
+  scan-shift-link_partition,xcheck-link_partition
+  antenna-strict-link_partition
+  check-link_partition"
+groups[sesheke_laf]="clock-report-sesheke_laf,clock-slew-sesheke_laf
+  flat-timing,clock-slew-flat
+  rc-correlation-sesheke_laf,stage-margins-sesheke_laf
+  scan-shift-sesheke_laf,xcheck-sesheke_laf
+  antenna-strict-sesheke_laf
+  check-sesheke_laf"
+
+run_group() {
+  local check rows=$LOGS/group_${1##*,}.rows
+  for check in ${1//,/ }; do
+    if make --no-print-directory "$check" >"$LOGS/$check.log" 2>&1; then
+      echo "$check|pass"
+    elif pending_own "$check" "$LOGS/$check.log"; then
+      echo "$check|fail, pending"
+    else
+      echo "$check|fail"
+    fi
+  done > "$rows"
+}
+
+level_phase() {
+  local level=$1 log=$LOGS/signoff_$1.log verdict group rows=$LOGS/rows_$1 bad=0
+  signoff run signoff/$level.toml --record >"$log" 2>&1
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log" | tail -1)
   [ -n "$verdict" ] || verdict="no verdict line (see $log)"
-  rows+=("sign-off $level|$verdict")
   case $verdict in
     "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
     *) bad=1 ;;
   esac
-done
+  echo "sign-off $level|$verdict" > "$rows"
 
-own_checks="clock-report-link_partition clock-report-sesheke_laf flat-timing
-  rc-correlation-link_partition rc-correlation-sesheke_laf
-  stage-margins-link_partition stage-margins-sesheke_laf
-  scan-shift-link_partition scan-shift-sesheke_laf
-  xcheck-link_partition xcheck-sesheke_laf
-  antenna-strict-link_partition antenna-strict-sesheke_laf
-  clock-slew-link_partition clock-slew-sesheke_laf clock-slew-flat
-  check-link_partition check-sesheke_laf"
-for check in $own_checks; do
-  log=$LOGS/$check.log
-  if make --no-print-directory "$check" >"$log" 2>&1; then
-    status=pass
-  elif pending_own "$check" "$log"; then
-    status="fail, pending"
-  else
-    status=fail
+  for group in ${groups[$level]}; do
+    run_group "$group" &
+  done
+  wait
+  for group in ${groups[$level]}; do
+    cat "$LOGS/group_${group##*,}.rows" >> "$rows"
+  done
+  grep -q '|fail$' "$rows" && bad=1
+  return $bad
+}
+
+if [ $# -eq 1 ]; then
+  level_phase "$1"
+  exit $?
+fi
+
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
+  commit="$commit (with uncommitted changes)"
+fi
+bad=0
+for level in link_partition sesheke_laf; do
+  if [ ! -f "$LOGS/rows_$level" ]; then
+    echo "sign-off $level|not run" > "$LOGS/rows_$level"
+  fi
+  if grep -q '|fail$\||not run$\||no verdict' "$LOGS/rows_$level" \
+      || ! grep -q '|SIGNOFF \(PASS\|OPEN\)' "$LOGS/rows_$level"; then
     bad=1
   fi
-  rows+=("$check|$status")
 done
 
 {
@@ -82,8 +110,8 @@ done
   echo "=================================  ================================================"
   echo "step                               result"
   echo "=================================  ================================================"
-  for row in "${rows[@]}"; do
-    printf '%-33s  %s\n' "${row%%|*}" "${row#*|}"
+  cat "$LOGS/rows_link_partition" "$LOGS/rows_sesheke_laf" | while IFS='|' read -r step result; do
+    printf '%-33s  %s\n' "$step" "$result"
   done
   echo "=================================  ================================================"
 } >"$RESULT"
