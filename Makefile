@@ -4,6 +4,7 @@ PYTHON ?= python3
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 -include flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/correlation.mk
 include scripts/sta.mk

@@ -1,70 +1,221 @@
-# ECO on the routed design, at the end of the detailed-route step
-# It runs in the router's own session. A detailed_route in a new session on
-# the routed database (run 12) read none of the existing wires: it saw
-# 530,000 shorts and spacing errors and stopped on wires that it read as
-# non-orthogonal (DRT-1010). In the session that routed them, the router
-# takes the changed nets incrementally, as it does for antenna repair.
 source $::env(LAF_ROOT)/flow/lib/laf.tcl
 
+# session: the final database, one mode, sign-off's extraction per corner
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_INPUT_DB)
+
+set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 file mkdir $::env(ECO_DIR)
 
-# extraction, scaled to each corner as sign-off scales it
-proc extract_corners {tag} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_DIR)/$tag.spef
-  foreach {corner factor} $::env(SPEF_SCALES) {
-    exec $::env(PYTHON_BIN) $::env(LAF_ROOT)/flow/lib/scale_spef.py \
-      $::env(ECO_DIR)/$tag.spef $factor $::env(ECO_DIR)/${tag}_$corner.spef
-    read_spef -corner $corner $::env(ECO_DIR)/${tag}_$corner.spef
+# The timer counts an antenna diode as a load, and sign-off does not. In
+# run 12 repair_design took 15 nets with eight loads and a diode for fanout
+# misses and split them with sg13g2_buf_1 cells at the driver. Such nets are
+# kept from repair_design (dont_touch), and fanout is counted as sign-off
+# counts it, on the outputs of cells with a Liberty limit.
+proc fanout_misses {} {
+  set ::diode_fanout {}
+  set misses 0
+  foreach net [[laf_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[[$iterm getInst] getMaster] getName] in $::env(ECO_DIODE_CELLS)} {
+          incr diodes
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads - $diodes > $::env(MAX_FANOUT)} {
+      incr misses
+    } elseif {$loads > $::env(MAX_FANOUT)} {
+      lappend ::diode_fanout $net
+    }
+  }
+  return $misses
+}
+
+proc read_extraction {pattern} {
+  foreach corner $::env(CORNERS) {
+    set spef [glob [string map [list CORNER $corner] $pattern]]
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
   }
 }
 
-proc slack_line {tag} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  set words {}
+# Each line goes to the log and to the figures file, which the stage's
+# record and the check round read.
+proc figures {tag} {
+  set line [list $tag]
+  set misses 0
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
-    lappend words [format "%s setup %.3f hold %.3f" $corner \
-      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+    set setup [expr {1e9 * [sta::worst_slack_scene $scene max]}]
+    set hold [expr {1e9 * [sta::worst_slack_scene $scene min]}]
+    lappend line setup_$corner [format %.3f $setup] hold_$corner [format %.3f $hold]
+    if {("setup" in $::env(ECO_REPAIRS) && $setup < 0) || ("hold" in $::env(ECO_REPAIRS) && $hold < 0)} {
+      incr misses
+    }
   }
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    lappend words [format "free %s hold %.3f" $corner [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [fanout_misses]]
+  lappend line slew [lindex $electrical 0] capacitance [lindex $electrical 1] fanout [lindex $electrical 2]
+  if {"electrical" in $::env(ECO_REPAIRS)} {
+    incr misses [tcl::mathop::+ {*}$electrical]
   }
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  utl::info FLW 940 "$tag: [join $words {, }]; $slews slew and $caps capacitance violations"
+  lappend line misses $misses
+  utl::info FLW 950 [join $line]
+  set out [open $::env(ECO_DIR)/figures.txt a]
+  puts $out [join $line]
+  close $out
+  return $misses
 }
 
-extract_corners before
-slack_line before
+# Sign-off unescapes the slashes that the tree builder puts in names under
+# a kept module, and its extraction names them so. They are unescaped while
+# it is read, and escaped again for the flow's own extraction.
+set renamed {}
+foreach object [concat [[laf_block] getInsts] [[laf_block] getNets]] {
+  set name [$object getName]
+  if {[regsub -all {\\/} $name / plain]} {
+    $object rename $plain
+    lappend renamed $object $name
+  }
+}
+file delete $::env(ECO_DIR)/figures.txt
+read_extraction $::env(ECO_SPEF)
+foreach {object name} $renamed {
+  $object rename $name
+}
+if {[figures signoff] == 0} {
+  utl::info FLW 951 "no violation in sign-off's extraction, the layout passes unchanged"
+  exit
+}
+report_checks -path_delay max -group_path_count 5 -format end > $::env(ECO_DIR)/before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(ECO_DIR)/before.rpt
 
-set old_insts [dict create]
+proc inst_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "-" : [$net getName]}
+  }]
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+set before [dict create]
 foreach inst [[laf_block] getInsts] {
-  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [inst_state $inst]
 }
 
-# repairs on the extracted parasitics
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ECO) -repair_tns 100 -verbose
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_ECO) -verbose
-set_dont_use $::env(HOLD_BUFFER_CELLS)
+# Electrical misses are mended first by a stronger driver of the same
+# function, which leaves the net and its extraction as they are, so the
+# timer's figure stays true. repair_design takes what is left. It has no
+# parasitics of its own here (EST-0027): a net that it creates is timed
+# without wire until the routed result is extracted below, and estimating
+# every net before reading the extraction over them stops it (EST-0104).
+proc electrical_pins {} {
+  set file $::env(ECO_DIR)/electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $in
+  return [lsort -unique $pins]
+}
 
-# unchanged cells stay where they are
+proc size_up_electrical {} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set drivers {}
+    foreach name [electrical_pins] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $inst] $inst
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      return
+    }
+    foreach inst [dict values $drivers] {
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+        continue
+      }
+      set stronger {}
+      foreach cell [get_lib_cells */${stem}*] {
+        set name [get_name $cell]
+        if {[regexp "^${stem}(\\d+)\$" $name -> size] && $size > $drive && $name ni $::env(DONT_USE_CELLS)} {
+          lappend stronger [list $size $name]
+        }
+      }
+      if {[llength $stronger] > 0} {
+        set choice [lindex [lsort -integer -index 0 $stronger] 0 1]
+        utl::info FLW 956 "[get_full_name $inst]: $master to $choice"
+        replace_cell $inst $choice
+      }
+    }
+  }
+}
+
+# repairs
+remove_fillers
+global_route -start_incremental
+if {"electrical" in $::env(ECO_REPAIRS)} {
+  size_up_electrical
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    foreach net $::diode_fanout {
+      $net setDoNotTouch 1
+    }
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    foreach net $::diode_fanout {
+      $net setDoNotTouch 0
+    }
+  }
+}
+if {"setup" in $::env(ECO_REPAIRS)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
+if {"hold" in $::env(ECO_REPAIRS)} {
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
+}
+figures predicted
+
+# legalize, with only new and resized cells free to move
 set locked {}
 foreach inst [[laf_block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -74,15 +225,130 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-utl::info FLW 941 "[expr {[llength [[laf_block] getInsts]] - [dict size $old_insts]}] cells added by the ECO"
 
-global_route -end_incremental
-global_connect
-detailed_route {*}$::all_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$::all_args
+# Every net on a new, resized, moved or reconnected cell is routed again,
+# and so is every net on a cell within ECO_HALO um of one, since the router
+# cannot move a net that has no guide out of the way.
+set changed {}
+foreach inst [[laf_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [inst_state $inst]} {
+    lappend changed $inst
+  }
+}
+set halo [dbu $::env(ECO_HALO)]
+set areas [lmap inst $changed {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+set touched [dict create]
+foreach inst [[laf_block] getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
 }
 
-extract_corners after
-slack_line after
+# A signal net whose pins lie around the area may cross it with no pin
+# there. Left with no guide, it held a short to a resized buffer's input in
+# the first trial, so it is routed again too. Clock nets keep their wires.
+foreach net [[laf_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      dict set touched [$net getName] $net
+      break
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 952 "[llength $changed] cells changed, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Only the nets to route again may keep guides. A detailed route in a new
+# session takes every net with a guide as unrouted and routes it over its
+# own wires (run 12 read 530,000 shorts and spacing errors).
+set guided 0
+set cleared 0
+foreach net [[laf_block] getNets] {
+  if {[llength [$net getGuides]] == 0} {
+    continue
+  }
+  if {[dict exists $touched [$net getName]]} {
+    incr guided
+  } else {
+    incr cleared
+    $net clearGuides
+  }
+}
+utl::info FLW 953 "$guided nets keep their guides, $cleared lose them"
+
+# In a new session the router marks about 3,300 spacing errors on Metal1
+# and Metal2 of the untouched partition of run 16, which sign-off's routing
+# check passes. It cannot clear them, so its iterations are bounded, and the
+# check round judges the routing with sign-off's own checker.
+set route_args [list -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_args
+utl::info FLW 954 "detailed route ended with [detailed_route_num_drvs] markers"
+
+# Rerouted nets can break the antenna rule again. Each repair adds diodes
+# and routes their nets once more.
+set antennas [check_antennas]
+for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && $antennas > 0} {incr round} {
+  foreach net [[laf_block] getNets] {
+    $net clearGuides
+  }
+  repair_antennas
+  detailed_route {*}$route_args
+  set antennas [check_antennas]
+}
+utl::info FLW 955 "$antennas antenna nets after the ECO"
+
+# finishing as the flow's fill stage leaves it
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_OUTPUT_DB)
+
+# The flow's own extraction of the result, with the kit's rules that sign-off
+# also reads, scaled to each corner as sign-off scales it. The check round
+# judges the ECO by its prediction above; these figures only show how much of
+# the difference the new wires make.
+proc routed_figures {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_DIR)/routed.spef
+  foreach {corner factor} $::env(SPEF_SCALES) {
+    exec $::env(PYTHON_BIN) $::env(LAF_ROOT)/flow/lib/scale_spef.py \
+      $::env(ECO_DIR)/routed.spef $factor $::env(ECO_DIR)/routed_$corner.spef
+  }
+  read_extraction $::env(ECO_DIR)/routed_CORNER.spef
+  figures routed
+  report_checks -path_delay max -group_path_count 5 -format end > $::env(ECO_DIR)/after.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(ECO_DIR)/after.rpt
+}
+if {[catch routed_figures message]} {
+  utl::warn FLW 958 "no figures of the flow's own extraction: $message"
+}

@@ -1,0 +1,145 @@
+# ECO on the routed layout
+# It reads the layout that the final stage wrote (ECO_INPUT) with sign-off's
+# own extraction of it, and writes ECO_OUTPUT, which sign-off reads. A layout
+# with no violation in that extraction passes unchanged.
+
+ECO_CORES ?= $(NUM_CORES)
+ECO_MODE ?= func
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 0.03
+ECO_HOLD_MARGIN ?= 0.03
+ECO_AGREEMENT ?= 0.050
+ECO_DIODE_CELLS ?= sg13g2_antennanp
+ECO_HALO ?= 5
+ECO_ROUTE_ITERATIONS ?= 3
+
+# Antenna repair in the ECO was tried at the partition only (run 18).
+ECO_ANTENNA_ROUNDS.link_partition ?= 3
+ECO_ANTENNA_ROUNDS.sesheke_laf ?= 0
+ECO_REPAIRS.link_partition ?= electrical setup hold
+ECO_REPAIRS.sesheke_laf ?= electrical setup hold
+
+# The ECO's layout lands beside the final one, where sign-off does not read
+# it: both trials of run 18 left routing errors at sign-off.
+ECO_INPUT.link_partition ?= $(BUILD)/link_partition/final
+ECO_INPUT.sesheke_laf ?= $(BUILD)/sesheke_laf/final
+ECO_OUTPUT.link_partition ?= $(BUILD)/eco/link_partition/final
+ECO_OUTPUT.sesheke_laf ?= $(BUILD)/eco/sesheke_laf/final
+ECO_WORK.link_partition ?= $(BUILD)/eco/link_partition
+ECO_WORK.sesheke_laf ?= $(BUILD)/eco/sesheke_laf
+
+ECO_RESULTS = $(ECO_WORK.$(1))/results/ihp-sg13g2/$(1)/eco
+
+# Sign-off reads the layout that [files] names. Its configuration is copied
+# with those two lines pointed at the layout to judge, so that the level's
+# own configuration keeps naming the signed-off files.
+eco_config = sed -e '/^\[files\]/,/^\[/{s|^odb = .*|odb = "$(patsubst $(LAF_ROOT)/%,%,$(2)).odb"|;s|^gds = .*|gds = "$(patsubst $(LAF_ROOT)/%,%,$(2)).gds"|}' \
+	$(LAF_ROOT)/signoff/$(1).toml > $(3)/$(1).toml
+
+# Slack, electrical limits and the extraction, all from the same sessions.
+eco_signoff = $(call eco_config,$(1),$(2),$(3)) && rm -rf $(3)/signoff && \
+	start=$$(date +%s) && \
+	{ signoff run $(3)/$(1).toml --only $(4) -j $(ECO_CORES) --out $(3)/signoff > $(3)/signoff.log 2>&1 || true; } && \
+	echo "signoff $(4) $$(( $$(date +%s) - start )) s" >> $(5) && \
+	ls $(3)/signoff/parasitics/*.spef > /dev/null
+
+eco_orfs = $(call orfs,$(1),finish) WORK_HOME=$(ECO_WORK.$(1)) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
+
+define eco_rules
+$(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/keys/final.key FORCE
+	$$(call write_key,$$< $$(FLOW)/lib/eco.tcl $$(FLOW)/eco.mk $$(LAF_ROOT)/signoff/$(1).toml,eco $$(ECO_REPAIRS.$(1)))
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/keys/eco.key $(BUILD)/$(1)/final.done
+	$$(MAKE) --no-print-directory eco-round-$(1) && cp $$< $$@
+
+# one round on whatever ECO_INPUT holds, with no dependency on the stages
+# before it, so that it can also run on a copy of a layout
+.PHONY: eco-$(1) eco-round-$(1)
+eco-$(1): $(BUILD)/$(1)/eco.done
+
+eco-round-$(1):
+	rm -rf $(ECO_WORK.$(1))/round $(ECO_WORK.$(1))/check $(call ECO_RESULTS,$(1))
+	mkdir -p $(ECO_WORK.$(1))/round $(ECO_WORK.$(1))/check $(call ECO_RESULTS,$(1))
+	rm -f $(ECO_WORK.$(1))/times.txt
+	$$(call eco_signoff,$(1),$(ECO_INPUT.$(1)),$(ECO_WORK.$(1))/round,parasitics,$(ECO_WORK.$(1))/times.txt)
+	start=$$$$(date +%s) && \
+	$$(call eco_orfs,$(1)) run RUN_SCRIPT=$$(FLOW)/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_INPUT_DB=$(ECO_INPUT.$(1)).odb ECO_OUTPUT_DB=$(call ECO_RESULTS,$(1))/6_1_fill.odb \
+		ECO_SPEF="$(ECO_WORK.$(1))/round/signoff/parasitics/CORNER_*.spef" ECO_DIR=$(ECO_WORK.$(1))/round \
+		ECO_MODE=$(ECO_MODE) ECO_REPAIRS="$(ECO_REPAIRS.$(1))" ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS.$(1)) \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DIODE_CELLS="$(ECO_DIODE_CELLS)" \
+		ECO_HALO=$(ECO_HALO) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+		SPEF_SCALES="$(SPEF_SCALES)" PYTHON_BIN=$(PYTHON) > $(ECO_WORK.$(1))/round/eco.log 2>&1; \
+	status=$$$$?; echo "eco $$$$(( $$$$(date +%s) - start )) s" >> $(ECO_WORK.$(1))/times.txt; \
+	grep -E 'FLW-095|ERROR' $(ECO_WORK.$(1))/round/eco.log; test $$$$status -eq 0
+	@if [ ! -f $(call ECO_RESULTS,$(1))/6_1_fill.odb ]; then \
+		echo "$(1): no violation in sign-off's extraction, the layout passes unchanged"; \
+		cp $(ECO_INPUT.$(1)).odb $(ECO_OUTPUT.$(1)).odb.new && mv $(ECO_OUTPUT.$(1)).odb.new $(ECO_OUTPUT.$(1)).odb; \
+		cp $(ECO_INPUT.$(1)).gds $(ECO_OUTPUT.$(1)).gds.new && mv $(ECO_OUTPUT.$(1)).gds.new $(ECO_OUTPUT.$(1)).gds; \
+		exit 0; \
+	fi; \
+	set -e; start=$$$$(date +%s); \
+	cp $(ECO_INPUT.$(1)).sdc $(call ECO_RESULTS,$(1))/6_1_fill.sdc; \
+	$$(call eco_orfs,$(1)) do-6_report do-gds > $(ECO_WORK.$(1))/round/finish.log 2>&1; \
+	$$(call scale_spef,$(call ECO_RESULTS,$(1))/6_final) >> $(ECO_WORK.$(1))/round/finish.log; \
+	echo "finish $$$$(( $$$$(date +%s) - start )) s" >> $(ECO_WORK.$(1))/times.txt; \
+	cp $(call ECO_RESULTS,$(1))/6_final.odb $(ECO_OUTPUT.$(1)).odb.new && mv $(ECO_OUTPUT.$(1)).odb.new $(ECO_OUTPUT.$(1)).odb; \
+	cp $(call ECO_RESULTS,$(1))/6_final.gds $(ECO_OUTPUT.$(1)).gds.new && mv $(ECO_OUTPUT.$(1)).gds.new $(ECO_OUTPUT.$(1)).gds; \
+	$$(call eco_check,$(1))
+
+.PHONY: eco-check-$(1)
+eco-check-$(1):
+	$$(call eco_check,$(1))
+endef
+
+# check round: sign-off's extraction and timing of the result
+eco_check = $(call eco_signoff,$(1),$(ECO_OUTPUT.$(1)),$(ECO_WORK.$(1))/check,parasitics$(comma)slack$(comma)electrical$(comma)routing$(comma)antenna,$(ECO_WORK.$(1))/times.txt) && \
+	$(PYTHON) -c "$$ECO_COMPARE" $(ECO_WORK.$(1))/round/figures.txt $(ECO_WORK.$(1))/check/signoff/report.json \
+		$(ECO_AGREEMENT) | tee $(ECO_WORK.$(1))/check/agreement.txt; test $${PIPESTATUS[0]} -eq 0
+
+comma := ,
+
+# Compares the slack that the ECO predicted from sign-off's extraction of its
+# input with sign-off's figure of the result, corner by corner, and fails
+# beyond the agreement or on any check that sign-off fails.
+define ECO_COMPARE_SCRIPT
+import json, sys
+lines = {line.split()[0]: line.split()[1:] for line in open(sys.argv[1])}
+if "predicted" not in lines:
+    sys.exit("no predicted figures in " + sys.argv[1])
+ours = dict(zip(lines["predicted"][::2], lines["predicted"][1::2]))
+figures = json.load(open(sys.argv[2]))["figures"]
+limit = float(sys.argv[3])
+worst = 0.0
+for corner, role in (("slow", "slow"), ("fast", "fast")):
+    for kind in ("setup", "hold"):
+        keys = [key for key in figures if key.startswith(kind + "_slack_func_" + role) and key.endswith("_ns")]
+        if len(keys) != 1:
+            sys.exit(f"no sign-off figure for {kind} at the {role} corner")
+        theirs = figures[keys[0]]
+        error = float(ours[f"{kind}_{corner}"]) - theirs
+        worst = max(worst, abs(error))
+        print(f"{kind} {corner}: eco {float(ours[kind + '_' + corner]):+.3f} ns, sign-off {theirs:+.3f} ns, error {error * 1000:+.0f} ps")
+print(f"largest error {worst * 1000:.0f} ps, allowed {limit * 1000:.0f} ps")
+failed = []
+mended = int(ours["slew"]) + int(ours["capacitance"]) == 0
+for name, check in json.load(open(sys.argv[2]))["checks"].items():
+    for item in check["items"]:
+        if item["status"] != "fail":
+            continue
+        # a pending row must not hide a limit that the ECO meant to meet
+        if mended and item["name"].split("/")[0] in ("slew", "capacitance"):
+            failed.append(f"{name} {item['name']}: {item['text']}")
+        elif item.get("pending") or item["name"].startswith("pending/"):
+            print(f"open, {name} {item['name']}: {item['text']}")
+        else:
+            failed.append(f"{name} {item['name']}")
+if failed:
+    print("failed at sign-off: " + ", ".join(failed))
+sys.exit(1 if worst > limit or failed else 0)
+endef
+export ECO_COMPARE = $(ECO_COMPARE_SCRIPT)
+
+$(foreach level,link_partition sesheke_laf,$(eval $(call eco_rules,$(level))))
