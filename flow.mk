@@ -23,7 +23,8 @@ SDC.sesheke_laf ?= $(LAF_ROOT)/constraints/sesheke_laf.sdc
 
 # A second argument names another configuration of the level: the stages from
 # the clock tree on read finish.mk, which adds their settings to config.mk.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock makefile's goals run in turn, even under make -j.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW)/$(1)/$(or $(2),config).mk WORK_HOME=$(BUILD)/$(1) \
 	LAF_ROOT=$(LAF_ROOT) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(RTL.$(1))" SDC_FILE=$(SDC.$(1)) $(ORFS_VARS.$(1)) $(ORFS_EXTRA)
