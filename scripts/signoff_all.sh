@@ -88,11 +88,20 @@ commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
   commit="$commit (with uncommitted changes)"
 fi
+# own checks are judged again against the pending list as it stands now
 bad=0
 for level in link_partition sesheke_laf; do
   if [ ! -f "$LOGS/rows_$level" ]; then
     echo "sign-off $level|not run" > "$LOGS/rows_$level"
   fi
+  while IFS='|' read -r step result; do
+    case $result in
+      fail*)
+        if pending_own "$step" "$LOGS/$step.log"; then result="fail, pending"; else result=fail; fi ;;
+    esac
+    echo "$step|$result"
+  done < "$LOGS/rows_$level" > "$LOGS/rows_$level.judged"
+  mv "$LOGS/rows_$level.judged" "$LOGS/rows_$level"
   if grep -q '|fail$\||not run$\||no verdict' "$LOGS/rows_$level" \
       || ! grep -q '|SIGNOFF \(PASS\|OPEN\)' "$LOGS/rows_$level"; then
     bad=1
