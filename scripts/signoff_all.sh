@@ -18,14 +18,15 @@ RESULT=runs/signoff_result.rst
 mkdir -p "$LOGS"
 
 # An own check's failure is pending under a row keyed CHECK, or under rows
-# keyed CHECK:RULE that name every rule the check's log fails ("FAIL  RULE:").
+# keyed CHECK:RULE that name every rule the check's log fails ("FAIL  RULE:"),
+# with underscores for the rule's spaces.
 pending_own() {
   local check=$1 log=$2 rule failed=0
   [ -f signoff/pending ] || return 1
   grep -q "^$check[[:space:]]" signoff/pending && return 0
   while IFS= read -r rule; do
     failed=1
-    grep -q "^$check:$rule[[:space:]][[:space:]]" signoff/pending || return 1
+    grep -q "^$check:${rule// /_}[[:space:]]" signoff/pending || return 1
   done < <(sed -n 's/^FAIL  \([^:]*\):.*/\1/p' "$log" | sort -u)
   [ "$failed" -eq 1 ]
 }
