@@ -465,22 +465,22 @@ functional mode at the slow corner after placement, after the tree and on
 the routed, extracted layout. It passes when no endpoint that met the
 stage's margin misses by more than 100 ps after routing.
 
-=================================================  ===============  ===============  ===============  =======
-figure                                             run 14           run 16           run 17           target
-=================================================  ===============  ===============  ===============  =======
-partition, nets within 10%, typical                24.2% of 5,564   57.1% of 5,662   57.1%            90%
-partition, nets within 10%, slow and fast          22.8%, 23.9%     57.2%, 57.2%                      90%
+=================================================  ===============  ===============  ===============  ===============  =======
+figure                                             run 14           run 16           run 17           run 20           target
+=================================================  ===============  ===============  ===============  ===============  =======
+partition, nets within 10%, typical                24.2% of 5,564   57.1% of 5,662   57.1%            55.3% of 5,598   90%
+partition, nets within 10%, slow and fast          22.8%, 23.9%     57.2%, 57.2%                      55.6%, 55.4%     90%
 partition, mean and spread of the error            -15.0%, 13.3%    +3.7%, 14.9%
-top, nets within 10%, typical                      6.1% of 4,355    42.5% of 4,363   68.3% of 4,363   90%
-top, nets within 10%, slow and fast                5.8%, 6.3%       40.1%, 46.0%     67.1%, 65.7%     90%
+top, nets within 10%, typical                      6.1% of 4,355    42.5% of 4,363   68.3% of 4,363   68.8% of 4,384   90%
+top, nets within 10%, slow and fast                5.8%, 6.3%       40.1%, 46.0%     67.1%, 65.7%     68.3%, 66.0%     90%
 top, mean and spread of the error                  26% low          -4.2%, 17.6%
-partition, endpoints over 100 ps, placement and    1, 1             0, 0                              0
+partition, endpoints over 100 ps, placement and    1, 1             0, 0                              0, 0             0
 tree
-top, endpoints over 100 ps, placement and tree     62, 62           12, 12           2, 2             0
-=================================================  ===============  ===============  ===============  =======
+top, endpoints over 100 ps, placement and tree     62, 62           12, 12           2, 2             0, 0             0
+=================================================  ===============  ===============  ===============  ===============  =======
 
 The error is table over extraction less one, and its spread is one standard
-deviation over the nets. Runs 14 and 16 measured their own layouts. Run 17
+deviation over the nets. Runs 14, 16 and 20 measured their own layouts. Run 17
 built no layout. It measured run 16's layouts again with the top's own
 table and with the constraints that give the top's register read path two
 cycles.

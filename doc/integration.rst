@@ -10,9 +10,10 @@ chip's clock and reset sources to the west. The function and the register
 map are in the Sesheke-LAF specification and the Sesheke-LAF interface. The
 block is not yet signed off (see `Open items`_).
 
-Figures in these notes come from the routed layouts of run 16 and from the
-sign-off command's results on them, unless a table says otherwise. Each
-table names its run, so that a later run replaces its figures in place.
+Figures in these notes come from the routed layouts of run 20, the layouts
+of release 1.0, and from the sign-off command's results on them, where a
+table names run 20. Tables that name run 16 have not yet been read again on
+run 20's layouts.
 
 Link count
 ----------
@@ -158,17 +159,17 @@ straps along their whole length).
 ==============  ====  ==============  ===========  =====  ===================================  ===
 level           rail  drop            share        limit  worst instance                       run
 ==============  ====  ==============  ===========  =====  ===================================  ===
-link_partition  VDD   0.754 mV        0.063%       1.0%   ``input761``                         16
-link_partition  VSS   0.811 mV        0.068%       1.0%   ``u_store1/hold17338``               16
-sesheke_laf     VDD   1.705 mV        0.142%       1.5%   ``clkbuf_5_5_2_core_clk_regs``       16
-sesheke_laf     VSS   1.170 mV        0.097%       1.5%   ``clkbuf_leaf_7_core_clk``           16
-both levels     VDD   2.459 mV        0.205%       2.5%                                        16
-both levels     VSS   1.981 mV        0.165%       2.5%                                        16
+link_partition  VDD   0.634 mV        0.053%       1.0%   ``clkbuf_7_86_0_core_clk_regs``      20
+link_partition  VSS   0.958 mV        0.080%       1.0%   ``clkbuf_7_87_0_core_clk_regs``      20
+sesheke_laf     VDD   0.904 mV        0.075%       1.5%   ``clkbuf_leaf_7_core_clk``           20
+sesheke_laf     VSS   0.933 mV        0.078%       1.5%   ``clkbuf_leaf_7_core_clk``           20
+both levels     VDD   1.538 mV        0.128%       2.5%                                        20
+both levels     VSS   1.891 mV        0.158%       2.5%                                        20
 ==============  ====  ==============  ===========  =====  ===================================  ===
 
 The top's analysis holds every TopMetal2 strap at the supply along its whole
 length. When the chip feeds the straps at their ends only, each strap also
-drops along its own length. At the workload's 225 mA (270.1 mW at 1.2 V)
+drops along its own length. At run 16's workload of 225 mA (270.1 mW at 1.2 V)
 shared by 27 VDD straps, a strap carries about 8.3 mA. At 14.5 mohm per
 square, the value that sign-off's grid analysis takes for TopMetal2, a
 4989.60 um strap of 5.00 um has 14.5 ohm, and fed at both ends it drops
@@ -187,10 +188,10 @@ from a simulation without cell delays, so glitch power is left out.
 ==============  ==========  =================================================  ===
 level           power       of which                                           run
 ==============  ==========  =================================================  ===
-link_partition  65.1 mW     clock 21.4, registers 26.6, logic 8.0 and SRAMs    16
-                            9.1 mW, with 0.012 mW of leakage
-sesheke_laf     270.1 mW    four partitions 260.4 mW and the top's own cells   16
-                            9.7 mW (clock 6.2, registers 2.5, logic 1.0 mW)
+link_partition  64.6 mW     clock 21.0 and SRAMs 9.1 mW, with 0.012 mW of        20
+                            leakage
+sesheke_laf     268.8 mW    four partitions 258.5 mW and the top's own cells   20
+                            10.3 mW (clock 6.7 mW)
 ==============  ==========  =================================================  ===
 
 Clocks
@@ -435,25 +436,22 @@ Corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
 Open items
 ----------
 
-The block is not signed off. Run 16 leaves these items, each standing in
+The block is not signed off. Run 20 leaves these items, each standing in
 the sign-off pending list with its figure:
 
-* The top misses setup by 0.294 ns at the slow corner at 22 endpoints, all
-  on the register read path into ``u_regs/ack_rdata``. Since run 16 the
-  constraints give that path two cycles, with an assertion that covers it
-  (the specification, section Changes after the freeze).
-* 34 nets of the top break the antenna rule after detailed routing. The
-  top's flow now repairs antennas after routing too.
-* One leaf net of the top's core_clk tree spans 1.8 mm and has 640 ps of
-  clock slew at the typical corner, against 150 ps.
-* ``scan_in[18]`` reaches its first flip-flop with no port buffer, and
-  one net of the top has a slew of 2.583 ns against 2.507 at the slow
-  corner.
-* Three SRAM data inputs in each partition's channel have a slew 11 ps over
-  the macro's limit at the slow corner.
-* The layer RC table misses its target at both levels, and the stage
-  margins at the top (the Sesheke-LAF implementation plan, section
-  Technology set-up).
+* The partition's LVS finds one short between two nets of link 20's delay
+  line, which the router and the DRC deck pass. The top's LVS cannot sign
+  the partition off while it stands.
+* After a re-phase that cuts a crossing past phase 2, a partition loads its
+  frame outputs one cycle early. The map shows no data in that crossing, so
+  the block's pins never show it.
+* One capacitance in the partition (314.5 fF against 300 fF) and one slew
+  at the top (2.595 ns against 2.507 ns), both at the slow corner.
+* 19 clock tree buffer inputs in the partition have more than the 220 ps
+  clock-path slew at the slow corner.
+* The layer RC table misses its target at both levels, and the top strip
+  runs at 33.7% where 56% was the starting point (the Sesheke-LAF
+  implementation plan, section Technology set-up).
 
 These were not checked, or not checked here:
 

@@ -58,6 +58,21 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
 16   top, N = 24           global      +0.007    0         +0.061    0         -    -            r16_closure.rst
                            route
 16   top, N = 24           sign-off    -0.294    -2.646    +0.038    -         0    -            r16_closure.rst
+17   both levels, layer    analysis    -         -         -         -         -    -            r17_rc_correlation.rst
+     table                 of run 16
+18   both levels, ECO on   ECO in a    +0.673,   -         +0.066,   -         -    -            r18_eco.rst
+     copies of run 16      session of  -0.090              +0.025
+                           its own
+19   top, N = 24, run 16   global      +0.104    0         +0.044    0         -    -            r19_top_trial.rst
+     partition views       route
+19   top, N = 24, run 16   detailed    +0.215    0         -0.161    -         0    -            r19_top_trial.rst
+     partition views       route
+20   partition, N = 24     global      +0.213    0         +0.081    0         -    -            r20_make_signoff.rst
+                           route
+20   partition, N = 24     sign-off    +0.114    0         +0.028    -         0    901,637      r20_make_signoff.rst
+20   top, N = 24           global      +0.201    0         +0.033    0         -    -            r20_make_signoff.rst
+                           route
+20   top, N = 24           sign-off    +0.201    0         +0.027    -         0    -            r20_make_signoff.rst
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -66,3 +81,11 @@ Run 2's area is the synthesized logic and buffers. Run 12's detailed-route
 row is the layout without the ECO, which was kept; its slack is read on
 extraction scaled as sign-off scales it. Run 13's top rests on the views
 of that layout, and its overflow is gcells over capacity by one.
+
+Run 17 built no layout: it measured the layer table against run 16's
+extraction. Run 18's rows are sign-off's figures of its ECO trials, the
+partition's and the top's, on copies of run 16 (setup and hold, slow and
+fast). Run 19's top was built on the views of run 16's partition, with the
+fixes of the closure before the full build. Run 20 is ``make -j2 signoff``
+from an empty build folder; its hold at the detailed route row is the worse
+corner of the flow's own timing after extraction.

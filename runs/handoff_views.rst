@@ -190,3 +190,29 @@ Not checked
 * The models were written from the functional constraints without sign-off's
   case analysis, as the partition's views are, so they hold no mode of their
   own.
+
+Views of release 1.0 (run 20)
+-----------------------------
+
+The released views were built by ``make -j2 handoff handoff-compare`` in the
+checkout of run 20, from its layouts, after both levels were routed. It took
+about three minutes and started no layout step. The top's GDS is the flow's
+own from run 20 on, since the final stage now keeps one copy of each kit and
+via cell (``flow/handoff/gds.py``).
+
+The partition's slow model against its own flat timing at a few ports:
+
+================  ===================  ======  ======  ============
+port              check                flat    model   model - flat
+================  ===================  ======  ======  ============
+sample_in[0]      setup                -0.632  -0.761  -0.129
+sample_in[0]      hold                 1.012   0.885   -0.127
+xing_phase[0]     setup                1.913   1.670   -0.243
+reg_addr[0]       setup                -0.740  -0.864  -0.124
+frame_bits[0]     clock_to_output_max  2.613   2.613   +0.000
+reg_rdata[0]      clock_to_output_max  3.120   3.119   -0.001
+scan_out[0]       clock_to_output_min  2.546   2.545   -0.001
+================  ===================  ======  ======  ============
+
+As on run 16, the clock-to-output arcs agree within a picosecond, and the
+setup and hold arcs lack the constraints' 5% derate, by 0.12 to 0.24 ns.
