@@ -80,6 +80,18 @@ What is open
 * The partition's own tree has 19 buffer inputs over the 220 ps clock-path
   limit at the slow corner (the own check ``clock-slew-link_partition``).
 
+* Flat timing of both levels (the own check ``flat-timing``) meets setup
+  (+0.112 ns) but misses hold by 0.198 ns at the slow corner and 0.138 ns
+  at the fast one, on port paths from ``scan_in[16]`` and into
+  ``u_timer/strobe_q``, whose input delay counts from a mean register
+  arrival that flat timing takes over the partitions' registers too.
+
+The own checks of the top ran by hand, with the same make targets and the
+same script's functions, once its sign-off had passed its LVS: make's rule
+ordered the top's phase after the partition's own checks, and the top's DRC
+of the kit's extra rules took over an hour. The flat group was stopped once
+and run again, to keep memory for that DRC.
+
 Not checked
 -----------
 
