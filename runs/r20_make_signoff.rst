@@ -74,6 +74,16 @@ What is open
   cause was not found in the time left, and no reroute was tried. The
   partition's verdict is SIGNOFF FAIL, and the top's LVS cannot sign the
   partition off (error) and its levels check fails.
+* The top's DRC gave no result::
+
+    ERROR drc          2 of 3 items passed, 6783 s
+            error run: klayout exited with -9: 2026-12-25 06:37:53 +0000: Memory Usage (9575268K) : Executing rule GFil.d
+
+  The kit's deck and its extra rules ran as seven KLayout processes, while
+  the top's strict antenna deck, the release run of run 21 and the flat
+  checks ran beside them, and the machine's 47 GB ran out. The DRC was not
+  repeated alone, since it had already taken 1 h 53 min. Run 16's top, the
+  same outline and partitions, was DRC clean.
 * The partition has one capacitance over its limit (314.5 fF at
   ``u_store1/read_word[11]`` against 300 fF) and the top one slew (2.595 ns
   at ``place8284/A`` against 2.507 ns), both at the slow corner.

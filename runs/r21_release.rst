@@ -34,5 +34,6 @@ slew 90 ps at the typical corner, workload power 268.8 mW and IR drop
 0.075% (VDD) and 0.078% (VSS). Its antenna, slack and clocks checks passed
 on every item of the layout; each failed only on its stale pending row.
 
-The top's DRC was not repeated alone in a release run. Its result for the
-layout is that of run 20's own sign-off (runs/signoff_result.rst).
+The top's DRC was not repeated alone in a release run. Run 20's own
+sign-off of the same layout lost its DRC to memory too, later, so the top
+of release 1.0 has no DRC result.
