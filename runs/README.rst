@@ -73,6 +73,8 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
 20   top, N = 24           global      +0.201    0         +0.033    0         -    -            r20_make_signoff.rst
                            route
 20   top, N = 24           sign-off    +0.201    0         +0.027    -         0    -            r20_make_signoff.rst
+21   both levels           release     +0.114,   -         +0.028,   -         -    -            r21_release.rst
+                           runs        +0.201              +0.027
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -87,5 +89,5 @@ extraction. Run 18's rows are sign-off's figures of its ECO trials, the
 partition's and the top's, on copies of run 16 (setup and hold, slow and
 fast). Run 19's top was built on the views of run 16's partition, with the
 fixes of the closure before the full build. Run 20 is ``make -j2 signoff``
-from an empty build folder; its hold at the detailed route row is the worse
-corner of the flow's own timing after extraction.
+from an empty build folder. Run 21 is ``signoff run --release`` at both
+levels on run 20's layouts, and both came out SIGNOFF FAIL.
