@@ -145,6 +145,11 @@ utl::info FLW 926 "$moved clock sinks moved to a nearer leaf buffer of their tre
 # that the group's arrival stays near the tree's. The chain's buffers are
 # 16x, since an 8x one at the end of 400 um read 0.2205 ns at its input
 # after extraction (clock_leaf_33, trial on run 23's views).
+# The hops are at most 90% of the reach. At 393 to 397 um the repeater step
+# below measured them from pin to pin as just over the reach and split each
+# one, so that u_core_reset's chain had ten buffers for 2 mm and its
+# registers came 0.421 ns after the mean at sign-off (run 29).
+set spacing [expr {0.9 * $reach}]
 proc tree_parent {net} {
   set driver [clock_driver $net]
   if {![string match clknet_* [$net getName]] || ![is_tree_buffer $driver]} {
@@ -192,7 +197,7 @@ dict for {name leaf} $leaves {
   foreach group $groups {
     set gx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group])}]
     set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
-    set hops [expr {int((abs($gx - $dx) + abs($gy - $dy)) / $reach)}]
+    set hops [expr {int((abs($gx - $dx) + abs($gy - $dy)) / $spacing)}]
     set source $net
     for {set level 0} {$level <= $hops} {incr level} {
       set parent [tree_parent $source]
@@ -202,7 +207,7 @@ dict for {name leaf} $leaves {
       set source $parent
     }
     lassign [[clock_driver $source] getAvgXY] found sx sy
-    set hops [expr {int((abs($gx - $sx) + abs($gy - $sy)) / $reach)}]
+    set hops [expr {int((abs($gx - $sx) + abs($gy - $sy)) / $spacing)}]
     for {set hop 1} {$hop <= $hops} {incr hop} {
       set fraction [expr {double($hop) / ($hops + 1)}]
       set source [add_clock_buffer $source [expr {$sx + ($gx - $sx) * $fraction}] \
@@ -458,19 +463,23 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs ena
     dict set port_registers [get_full_name $register] 1
   }
 }
-lassign [::clock_arrival::measure core_clk] name registers register_means
-foreach corner $::env(CORNERS) {
-  set offsets {}
-  dict for {pin corners} $registers {
-    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
-      set offset [expr {1e9 * ([dict get $corners $corner] - [dict get $register_means $corner])}]
-      lappend offsets [list [expr {abs($offset)}] [get_full_name $pin] $offset]
+proc report_port_registers {port_registers} {
+  lassign [::clock_arrival::measure core_clk] name registers register_means
+  foreach corner $::env(CORNERS) {
+    set offsets {}
+    dict for {pin corners} $registers {
+      if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        set offset [expr {1e9 * ([dict get $corners $corner] - [dict get $register_means $corner])}]
+        lappend offsets [list [expr {abs($offset)}] [get_full_name $pin] $offset]
+      }
     }
+    set furthest [lrange [lsort -real -decreasing -index 0 $offsets] 0 4]
+    utl::info FLW 938 "$corner: [llength $offsets] port registers, furthest from the mean\
+      [join [lmap entry $furthest {format "%s %+.3f" [lindex $entry 1] [lindex $entry 2]}] {, }]"
   }
-  set furthest [lrange [lsort -real -decreasing -index 0 $offsets] 0 4]
-  utl::info FLW 938 "$corner: [llength $offsets] port registers, furthest from the mean\
-    [join [lmap entry $furthest {format "%s %+.3f" [lindex $entry 1] [lindex $entry 2]}] {, }]"
+  return [list $registers $register_means]
 }
+lassign [report_port_registers $port_registers] registers register_means
 
 # port registers held near the mean
 # After routing the port registers lay about 1.6 times as far from the mean
@@ -516,6 +525,7 @@ dict for {pin corners} $registers {
   }
 }
 utl::info FLW 945 "$delayed delay buffers ahead of early port registers, $raised_registers late ones clocked one buffer up"
+report_port_registers $port_registers
 
 # early clock for the clock gates' enables
 # A clock gate's enable is checked at the gate's clock pin, which the builder
