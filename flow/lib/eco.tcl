@@ -39,7 +39,10 @@ if {$::env(ECO_PASS) eq "check"} {
 # run 12 repair_design took 15 nets with eight loads and a diode for fanout
 # misses and split them with sg13g2_buf_1 cells at the driver. Such nets are
 # kept from repair_design (dont_touch), and fanout is counted as sign-off
-# counts it, on the outputs of cells with a Liberty limit.
+# counts it, on the outputs of cells with a Liberty limit. A net that the
+# mode holds constant is not counted either, as in sign-off: the top's scan
+# enable tree (net8670, nine loads) read as a fanout miss in run 29 and set
+# off a hold repair that sign-off's slack did not call for.
 proc fanout_misses {} {
   set ::diode_fanout {}
   set misses 0
@@ -64,6 +67,12 @@ proc fanout_misses {} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
         incr loads
+      }
+    }
+    if {$loads > $::env(MAX_FANOUT)} {
+      set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        continue
       }
     }
     if {$loads - $diodes > $::env(MAX_FANOUT)} {
