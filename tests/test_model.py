@@ -478,6 +478,32 @@ def test_slip_case_locks_in_a_three_bit_cycle_with_its_frame_on_the_last_bit():
 
 
 @lru_cache(maxsize=None)
+def hunt_case():
+    return gen_cases.build_lock_case(gen_cases.hunt_sources, gen_cases.PARTITION_SEED + 5, gen_cases.hunt_strobe)
+
+
+def test_hunt_case_files_are_current():
+    built = hunt_case()
+    assert gen_cases.HUNT_IN.read_text() == gen_cases.file_text(built['in_lines'])
+    assert gen_cases.HUNT_OUT.read_text() == gen_cases.file_text(built['out_lines'])
+    links = len(built['notes'])
+    assert len(built['in_lines'][0]) == 2 * links + 1 and len(built['out_lines'][0]) == 2 * links
+
+
+def test_hunt_case_gives_each_link_its_kind():
+    built = hunt_case()
+    for link, source in enumerate(built['sources']):
+        record = gen_cases.hunt_record(source, gen_cases.LOCK_CYCLES, gen_cases.RESET_CYCLE, gen_cases.hunt_strobe)
+        kind = (link // gen_cases.LINKS_PER_PARTITION + link) % 4
+        if kind == 0:
+            assert gen_cases.locks_at_crossing_end(record), link
+        else:
+            assert gen_cases.third_bit_error_near_lock(record, 1 << (kind - 1)), link
+        assert gen_cases.shown_after_fill(record), link
+        assert gen_cases.locks_once(source, gen_cases.RESET_CYCLE, gen_cases.hunt_strobe), link
+
+
+@lru_cache(maxsize=None)
 def partition_case(name):
     return gen_cases.build_partition_case(name)
 
