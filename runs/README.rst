@@ -88,6 +88,14 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
 27   top, on run 23        sign-off    +0.348    0         +0.040    -         0    307,007      r26_signoff_trial.rst
 28   partition, no double  sign-off    +0.489    0         +0.075    -         -    -            r26_signoff_trial.rst
      width                 (part)
+29   partition, N = 24     global      +0.293    0         +0.086    0         -    -            r29_make_signoff.rst
+                           route
+29   partition, N = 24     sign-off    +0.489    0         +0.080    -         0    906,948      r29_make_signoff.rst
+29   top, N = 24           global      +0.267    0         +0.040    0         -    -            r29_make_signoff.rst
+                           route
+29   top, N = 24           sign-off    +0.317    0         +0.054    -         0    307,143      r29_make_signoff.rst
+30   both levels           release     +0.489,   -         +0.080,   -         -    -            r29_make_signoff.rst
+                           runs        +0.317              +0.054
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -114,3 +122,8 @@ worktree of its own, without the ECO. Run 27 built that top again with its
 port registers held near the mean. Run 28 routed run 23's partition again
 without the double-width clock nets, and was read by sign-off's
 parasitics, slack, electrical and clocks checks alone.
+
+Run 29 is ``make -j2 signoff`` of commit 7b0ea75 from a fresh clone with an
+empty build folder, and run 30 ``signoff run --release`` at both levels on
+its layouts. Both pass the sign-off command at both levels, but two own
+checks of the top failed.

@@ -3,29 +3,31 @@ Result of make signoff
 
 Written by scripts/signoff_all.sh (make signoff); do not edit.
 
-Commit a844b2d (with uncommitted changes), 2026-12-25 07:11 UTC. Logs in build/signoff_all.
+Commit 7b0ea75 (with uncommitted changes), 2026-12-25 18:47 UTC. Logs in build/signoff_all.
 
 =================================  ================================================
 step                               result
 =================================  ================================================
-sign-off link_partition            SIGNOFF FAIL link_partition (not signed off): 26 passed; failed: lvs; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+sign-off link_partition            SIGNOFF PASS link_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+eco-link_partition                 pass
 clock-report-link_partition        pass
-clock-slew-link_partition          fail, pending
+clock-slew-link_partition          pass
 rc-correlation-link_partition      fail, pending
 stage-margins-link_partition       pass
 scan-shift-link_partition          pass
 xcheck-link_partition              pass
 antenna-strict-link_partition      pass
 check-link_partition               pass
-sign-off sesheke_laf               SIGNOFF FAIL sesheke_laf (not signed off): 26 passed; failed: drc, lvs; open: electrical, levels; not applicable: frozen, rebuilt, faults, record
-clock-report-sesheke_laf           fail, pending
-clock-slew-sesheke_laf             fail, pending
+sign-off sesheke_laf               SIGNOFF PASS sesheke_laf: 30 passed; not applicable: frozen, rebuilt, faults, record
+eco-sesheke_laf                    fail
+clock-report-sesheke_laf           fail
+clock-slew-sesheke_laf             pass
+flat-timing                        pass
+clock-slew-flat                    pass
 rc-correlation-sesheke_laf         fail, pending
 stage-margins-sesheke_laf          pass
 scan-shift-sesheke_laf             pass
 xcheck-sesheke_laf                 pass
 antenna-strict-sesheke_laf         pass
 check-sesheke_laf                  fail, pending
-flat-timing                        fail, pending
-clock-slew-flat                    fail, pending
 =================================  ================================================
