@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 # Each task of the miter ends with the given result, and a failing task fails
 # on the named assertion, not on an induction helper.
-MUTANT_PROOFS := m0:PASS m29:PASS bad_tag:FAIL:tag_equal a3:FAIL:tag_equal_with_frame
+MUTANT_PROOFS := m0:PASS m29:PASS m101:PASS bad_tag:FAIL:tag_equal a3:FAIL:tag_equal_with_frame no_reload:FAIL:locked_equal
 MUTANT_PROOF_TIMEOUT ?= 900
 
 .PHONY: mutant-proofs

@@ -55,7 +55,7 @@ module link_miter
     if (started) begin
       assert (frame_valid[0] == frame_valid[1]);
       assert (frame_byte[0] == frame_byte[1]);
-      assert (locked[0] == locked[1]);
+      locked_equal: assert (locked[0] == locked[1]);
       assert (failed[0] == failed[1]);
       assert (link_status[0] == link_status[1]);
       assert (error_count[0] == error_count[1]);
@@ -126,6 +126,22 @@ module link_miter
               || u_original.frame_position[2:0] - u_original.drift[2:0] - u_original.anchor[2:0] == 3'd0);
       assert (u_original.history == u_mutant.history && u_original.bit_offset == u_mutant.bit_offset
               && u_original.candidates == u_mutant.candidates
+              && u_original.locked == u_mutant.locked && u_original.hunt_bits == u_mutant.hunt_bits
+              && u_original.lock_offset == u_mutant.lock_offset && u_original.confirming == u_mutant.confirming
+              && u_original.error_run == u_mutant.error_run && u_original.frame_position == u_mutant.frame_position
+              && u_original.latest_status == u_mutant.latest_status && u_original.anchor_pending == u_mutant.anchor_pending
+              && u_original.anchor == u_mutant.anchor && u_original.drift == u_mutant.drift);
+    end
+  end
+`endif
+
+`ifdef HELPERS_M101
+  // induction helper, proved along with the outputs
+  // the copies differ at most in the candidates, and only while locked
+  always_comb begin
+    if (started) begin
+      assert (u_original.locked || u_original.candidates == u_mutant.candidates);
+      assert (u_original.history == u_mutant.history && u_original.bit_offset == u_mutant.bit_offset
               && u_original.locked == u_mutant.locked && u_original.hunt_bits == u_mutant.hunt_bits
               && u_original.lock_offset == u_mutant.lock_offset && u_original.confirming == u_mutant.confirming
               && u_original.error_run == u_mutant.error_run && u_original.frame_position == u_mutant.frame_position
