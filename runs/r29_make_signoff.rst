@@ -12,8 +12,8 @@ folder (build/release/LEVEL).
 The sign-off command passes at both levels, in ``make signoff`` and at the
 release bars. Two own checks of the top fail, the ECO round and the clock
 report, so run 29 is not release 1.1. Both causes were found and fixed
-(commits 71445ff and 43a5af6), and run 31 builds the fixed flow again from
-a fresh clone.
+in the flow, the second in commit 43a5af6 and the first in two steps
+(below), and the fixed flow is built again from a fresh clone.
 
 Verdicts
 --------
@@ -112,11 +112,24 @@ and are clocked through a chain of ten 16x buffers from
 393 to 397 um, and the long-wire step that follows measured them from pin
 to pin as just over its 400 um reach and put a repeater into each. The
 tree stage's hold of late port registers took the two stages one buffer up,
-which left them +0.336 ns late on the global routes. The chain's hops are
-now at most 90% of the reach (71445ff). On run 29's views the trial
-(worktree, the top from its tree on) gave no late port register over
-+0.19 ns and none early past -0.197 ns at global route, against +0.336 ns
-before.
+which left them +0.336 ns late on the global routes.
+
+The first fix (71445ff) spaced the chain's hops at most 90% of the reach.
+Its trial (worktree, the top from its tree on run 29's views) had no port
+register past +0.19 or -0.197 ns at global route, but the new spacing gave
+other chains one buffer more, and the tree stage took 24 port registers
+that were now late one buffer up, onto the net of
+``clkbuf_3_3_0_u_map/g_slice[0].map_clk``. Sign-off's electrical check of
+the trial's routed layout::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_3_3_0_u_map/g_slice[0].map_clk/X 28 (at most 8)
+
+Run 31, ``make -j2 signoff`` of commit c0b5382 with that fix, had started
+at 19:03 UTC from a fresh clone, and was stopped during the partition's
+placement, since its top would have been the trial's. The chain's spacing
+is now as before, the long-wire step leaves the chain's own hops alone,
+and a late port register goes one buffer up only where that net has fewer
+than eight loads.
 
 The top's ECO round::
 

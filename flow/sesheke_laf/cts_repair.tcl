@@ -145,11 +145,14 @@ utl::info FLW 926 "$moved clock sinks moved to a nearer leaf buffer of their tre
 # that the group's arrival stays near the tree's. The chain's buffers are
 # 16x, since an 8x one at the end of 400 um read 0.2205 ns at its input
 # after extraction (clock_leaf_33, trial on run 23's views).
-# The hops are at most 90% of the reach. At 393 to 397 um the repeater step
-# below measured them from pin to pin as just over the reach and split each
-# one, so that u_core_reset's chain had ten buffers for 2 mm and its
-# registers came 0.421 ns after the mean at sign-off (run 29).
-set spacing [expr {0.9 * $reach}]
+# The repeater step below leaves the chain's hops alone. It measured hops of
+# 393 to 397 um from pin to pin as just over the reach and split each one,
+# so that u_core_reset's chain had ten buffers for 2 mm and its registers
+# came 0.421 ns after the mean at sign-off (run 29). Hops of at most 90% of
+# the reach instead added a buffer to other chains, and the port registers
+# that this made late were taken one buffer up onto a gated tree's net,
+# which then drove 28 loads.
+set chain_buffers [dict create]
 proc tree_parent {net} {
   set driver [clock_driver $net]
   if {![string match clknet_* [$net getName]] || ![is_tree_buffer $driver]} {
@@ -197,7 +200,7 @@ dict for {name leaf} $leaves {
   foreach group $groups {
     set gx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group])}]
     set gy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
-    set hops [expr {int((abs($gx - $dx) + abs($gy - $dy)) / $spacing)}]
+    set hops [expr {int((abs($gx - $dx) + abs($gy - $dy)) / $reach)}]
     set source $net
     for {set level 0} {$level <= $hops} {incr level} {
       set parent [tree_parent $source]
@@ -207,13 +210,15 @@ dict for {name leaf} $leaves {
       set source $parent
     }
     lassign [[clock_driver $source] getAvgXY] found sx sy
-    set hops [expr {int((abs($gx - $sx) + abs($gy - $sy)) / $spacing)}]
+    set hops [expr {int((abs($gx - $sx) + abs($gy - $sy)) / $reach)}]
     for {set hop 1} {$hop <= $hops} {incr hop} {
       set fraction [expr {double($hop) / ($hops + 1)}]
       set source [add_clock_buffer $source [expr {$sx + ($gx - $sx) * $fraction}] \
         [expr {$sy + ($gy - $sy) * $fraction}]]
+      dict set chain_buffers [[[clock_driver $source] getInst] getName] 1
     }
     set source [add_clock_buffer $source $gx $gy]
+    dict set chain_buffers [[[clock_driver $source] getInst] getName] 1
     foreach sink $group {
       [lindex $sink 2] disconnect
       [lindex $sink 2] connect $source
@@ -268,7 +273,8 @@ foreach net [[laf_block] getNets] {
   lassign [$driver getAvgXY] found dx dy
   foreach load [$net getITerms] {
     lassign [$load getAvgXY] found x y
-    if {![$load isInputSignal] || abs($x - $dx) + abs($y - $dy) <= $reach} {
+    if {![$load isInputSignal] || abs($x - $dx) + abs($y - $dy) <= $reach
+        || [dict exists $chain_buffers [[$load getInst] getName]]} {
       continue
     }
     set output [add_clock_buffer $net [expr {($x + $dx) / 2.0}] [expr {($y + $dy) / 2.0}]]
@@ -488,7 +494,17 @@ lassign [report_port_registers $port_registers] registers register_means
 # against the clock report's 300 ps). A port register more than 150 ps early
 # at the slow corner gets delay buffers ahead of its clock pin, one at a
 # time and up to three, and one more than 150 ps late takes its clock from
-# one tree buffer up.
+# one tree buffer up where that net has room under the fanout limit.
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc register_offset {pin means} {
   sta::worst_slack_cmd max
   set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk slow]
@@ -506,7 +522,7 @@ dict for {pin corners} $registers {
   set offset [register_offset $pin $register_means]
   if {$offset > 0.15} {
     set driver [clock_driver [$sink getNet]]
-    if {[is_tree_buffer $driver]} {
+    if {[is_tree_buffer $driver] && [clock_loads [[[$driver getInst] findITerm A] getNet]] < $max_fanout} {
       $sink disconnect
       $sink connect [[[$driver getInst] findITerm A] getNet]
       estimate_parasitics -placement
