@@ -742,6 +742,14 @@ def file_text(lines):
     return '\n'.join([HEADER] + lines) + '\n'
 
 
+def write_lock_case(case, path_in, path_out):
+    path_in.write_text(file_text(case['in_lines']))
+    path_out.write_text(file_text(case['out_lines']))
+    print(f'{path_in.relative_to(ROOT)}: {LOCK_CYCLES} cycles, every link')
+    print(f'{path_out.relative_to(ROOT)}: {LOCK_CYCLES // 4} crossings, '
+          f'compared from crossing {case["first_checked"]}')
+
+
 def main():
     case = build_case()
     CASE_IN.parent.mkdir(parents=True, exist_ok=True)
@@ -754,27 +762,15 @@ def main():
         print(f'link {link:2}: {note}')
 
     lock = build_lock_case()
-    LOCK_IN.write_text(file_text(lock['in_lines']))
-    LOCK_OUT.write_text(file_text(lock['out_lines']))
-    print(f'{LOCK_IN.relative_to(ROOT)}: {LOCK_CYCLES} cycles, every link')
-    print(f'{LOCK_OUT.relative_to(ROOT)}: {LOCK_CYCLES // 4} crossings, '
-          f'compared from crossing {lock["first_checked"]}')
+    write_lock_case(lock, LOCK_IN, LOCK_OUT)
     print(f'lock frame shown after the fill on {len(lock["late_shown"])} of {len(lock["notes"])} links')
 
     slip = build_lock_case(slip_sources, SEED + 2)
-    SLIP_IN.write_text(file_text(slip['in_lines']))
-    SLIP_OUT.write_text(file_text(slip['out_lines']))
-    print(f'{SLIP_IN.relative_to(ROOT)}: {LOCK_CYCLES} cycles, every link')
-    print(f'{SLIP_OUT.relative_to(ROOT)}: {LOCK_CYCLES // 4} crossings, '
-          f'compared from crossing {slip["first_checked"]}')
+    write_lock_case(slip, SLIP_IN, SLIP_OUT)
     print(f'lock frame shown after the fill on {len(slip["late_shown"])} of {len(slip["notes"])} links')
 
     hunt = build_lock_case(hunt_sources, PARTITION_SEED + 5, hunt_strobe)
-    HUNT_IN.write_text(file_text(hunt['in_lines']))
-    HUNT_OUT.write_text(file_text(hunt['out_lines']))
-    print(f'{HUNT_IN.relative_to(ROOT)}: {LOCK_CYCLES} cycles, every link')
-    print(f'{HUNT_OUT.relative_to(ROOT)}: {LOCK_CYCLES // 4} crossings, '
-          f'compared from crossing {hunt["first_checked"]}')
+    write_lock_case(hunt, HUNT_IN, HUNT_OUT)
     for link, note in enumerate(hunt['notes']):
         print(f'hunt link {link:2}: {note}')
 

@@ -74,6 +74,14 @@ module link_miter
   always_comb if (started) assume (!window_end && rst_n);
 `endif
 
+  // every register of the two copies but the candidates
+  wire others_equal = u_original.history == u_mutant.history && u_original.bit_offset == u_mutant.bit_offset
+      && u_original.locked == u_mutant.locked && u_original.hunt_bits == u_mutant.hunt_bits
+      && u_original.lock_offset == u_mutant.lock_offset && u_original.confirming == u_mutant.confirming
+      && u_original.error_run == u_mutant.error_run && u_original.frame_position == u_mutant.frame_position
+      && u_original.latest_status == u_mutant.latest_status && u_original.anchor_pending == u_mutant.anchor_pending
+      && u_original.anchor == u_mutant.anchor && u_original.drift == u_mutant.drift;
+
 `ifdef HELPERS_M0
   // induction helpers, proved along with the outputs
   // until the first bit the aligner holds its reset state, and the copies differ
@@ -89,12 +97,7 @@ module link_miter
       assert (bit_count != '0 || reset_like);
       assert (u_original.candidates == u_mutant.candidates
               || (reset_like && (u_original.candidates ^ u_mutant.candidates) == 8'h02));
-      assert (u_original.history == u_mutant.history && u_original.bit_offset == u_mutant.bit_offset
-              && u_original.locked == u_mutant.locked && u_original.hunt_bits == u_mutant.hunt_bits
-              && u_original.lock_offset == u_mutant.lock_offset && u_original.confirming == u_mutant.confirming
-              && u_original.error_run == u_mutant.error_run && u_original.frame_position == u_mutant.frame_position
-              && u_original.latest_status == u_mutant.latest_status && u_original.anchor_pending == u_mutant.anchor_pending
-              && u_original.anchor == u_mutant.anchor && u_original.drift == u_mutant.drift);
+      assert (others_equal);
     end
   end
 `endif
@@ -141,12 +144,7 @@ module link_miter
   always_comb begin
     if (started) begin
       assert (u_original.locked || u_original.candidates == u_mutant.candidates);
-      assert (u_original.history == u_mutant.history && u_original.bit_offset == u_mutant.bit_offset
-              && u_original.locked == u_mutant.locked && u_original.hunt_bits == u_mutant.hunt_bits
-              && u_original.lock_offset == u_mutant.lock_offset && u_original.confirming == u_mutant.confirming
-              && u_original.error_run == u_mutant.error_run && u_original.frame_position == u_mutant.frame_position
-              && u_original.latest_status == u_mutant.latest_status && u_original.anchor_pending == u_mutant.anchor_pending
-              && u_original.anchor == u_mutant.anchor && u_original.drift == u_mutant.drift);
+      assert (others_equal);
     end
   end
 `endif
