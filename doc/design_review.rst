@@ -28,23 +28,23 @@ R4     medium    A late strobe shortens a crossing, the          Each crossing's
 R5     medium    A delay change from 20 to 23 shows a frame      The unpacking buffer carries its word           bench run ``delays`` (writes during
                  four crossings off, marked valid.               numbers, and a byte not in it shows no data.    traffic, jumps between 16 and 56)
 R6     medium    The sample ports need buffers and the           Rows below the partitions hold port buffers     floorplan check; run 7 (no overflow);
-                 partition inputs antenna cells, where the       and antenna cells. The outline is derived       run 29 (chain inputs buffered)
+                 partition inputs antenna cells, where the       and antenna cells. The outline is derived       run 32 (chain inputs buffered)
                  plan had only a margin. The keep-out            from the south rows, 1.2P, the clearance
                  clearance above the east partition is a few     and H/10.
                  microns.
 R7     medium    The column west of the SRAMs cannot hold the    The column holds only the frame output          placed partition, congestion map and paths
-                 unpacking and output registers at 52%.          registers. Packing and unpacking form a band    in runs/; run 29
+                 unpacking and output registers at 52%.          registers. Packing and unpacking form a band    in runs/; run 32
                                                                  south of the SRAM pair.
 R8     medium    Utilization over the core less macros counts    Utilization is measured over the area that      floorplan check and its bad case with
                  the keep-out, so a strip at 61% reads 49%.      can take cells, and the strip on its own.       the keep-out counted; the strip's 56% is
-                                                                                                                 open, 33.7% in run 29
+                                                                                                                 open, 33.7% in run 32
 R9     low       At phase 3 a frame's last sample falls in the   Each frame is tagged with the crossing of its   bench run ``phases``
                  next cycle, so a tag from the sampling cycle    last sample at the pins (see R12 for drift).
                  is one crossing early.
 R10    low       At 40 links a store needs 320 words and 20      N is chosen from 24 to 32 and the conflict is   run 2 (trial synthesis, N = 24 chosen)
                  writes in 16 cycles.                            recorded in the specification.
 R11    rejected  Claim that the top's clock latency eats the     No change. Port budgets count from the mean     routed top, port budgets and port skew
-                                                                                                                 (run 29 sign-off)
+                                                                                                                 (run 32 sign-off)
                  map outputs' 3.4 ns budget.                     clock arrival at the port registers.
 R12    high      A one-sample drift moves a frame's last sample  The tag is fixed at lock by an anchor, and a    bench run ``drift``; model test of the tag
                  into the next crossing, so the link's hits      drift count keeps it until the drift reaches    rule

@@ -96,6 +96,15 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
 29   top, N = 24           sign-off    +0.317    0         +0.054    -         0    307,143      r29_make_signoff.rst
 30   both levels           release     +0.489,   -         +0.080,   -         -    -            r29_make_signoff.rst
                            runs        +0.317              +0.054
+31   both levels           make        -         -         -         -         -    -            r29_make_signoff.rst
+                           signoff,
+                           stopped
+32   partition, N = 24     sign-off    +0.489    0         +0.080    -         0    906,948      r32_release_1_1.rst
+32   top, N = 24           global      +0.228    0         +0.065    0         -    -            r32_release_1_1.rst
+                           route
+32   top, N = 24           sign-off    +0.371    0         +0.071    -         0    306,757      r32_release_1_1.rst
+33   both levels           release     +0.489,   -         +0.080,   -         -    -            r32_release_1_1.rst
+                           runs        +0.371              +0.071
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -126,4 +135,7 @@ parasitics, slack, electrical and clocks checks alone.
 Run 29 is ``make -j2 signoff`` of commit 7b0ea75 from a fresh clone with an
 empty build folder, and run 30 ``signoff run --release`` at both levels on
 its layouts. Both pass the sign-off command at both levels, but two own
-checks of the top failed.
+checks of the top failed. Run 31 was the same for commit c0b5382, stopped
+during the partition's placement once a trial showed that its top would
+break the fanout limit. Run 32 is release 1.1, ``make -j2 signoff`` of
+commit b0e5e19, and run 33 its release runs.

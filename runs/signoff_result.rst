@@ -3,7 +3,7 @@ Result of make signoff
 
 Written by scripts/signoff_all.sh (make signoff); do not edit.
 
-Commit 7b0ea75 (with uncommitted changes), 2026-12-25 18:47 UTC. Logs in build/signoff_all.
+Commit b0e5e19 (with uncommitted changes), 2026-12-25 21:40 UTC. Logs in build/signoff_all.
 
 =================================  ================================================
 step                               result
@@ -19,8 +19,8 @@ xcheck-link_partition              pass
 antenna-strict-link_partition      pass
 check-link_partition               pass
 sign-off sesheke_laf               SIGNOFF PASS sesheke_laf: 30 passed; not applicable: frozen, rebuilt, faults, record
-eco-sesheke_laf                    fail
-clock-report-sesheke_laf           fail
+eco-sesheke_laf                    pass
+clock-report-sesheke_laf           pass
 clock-slew-sesheke_laf             pass
 flat-timing                        pass
 clock-slew-flat                    pass
