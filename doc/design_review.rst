@@ -5,12 +5,13 @@ The plan was read against the requirements before design work, by readers
 who had no part in it and worked concrete cases through it. Each finding
 below was shown with a failing case. The plan and the specification carry
 every fix. A second reading of the plan found R12 to R16, which are handled
-the same way.
+the same way. Run 32 is the sign-off of release 1.1, and in a row that
+names it, the bench runs and checks that the row names passed in that run.
 
 =====  ========  ==============================================  ==============================================  ==========================================
 id     severity  failing case                                    fix                                             covered by
 =====  ========  ==============================================  ==============================================  ==========================================
-R1     high      A core reset during an AHB write leaves the     Either reset clears both halves of the          bench runs ``resets`` and ``reset_min``
+R1     high      A core reset during an AHB write leaves the     Either reset clears both halves of the          bench runs ``resets`` and ``reset_min``; run 32
                  request toggle flipped, so the stale write      handshake. An access outstanding at a core
                  runs after the reset. An AHB reset after an     reset ends with ERROR, later ones get ERROR
                  odd number of accesses leaves the toggles       until the reset ends. Minimum reset length is
@@ -18,15 +19,15 @@ R1     high      A core reset during an AHB write leaves the     Either reset cl
 R2     high      All links of a store complete their words in    Frames are retimed to one crossing phase,       bench run ``delays`` (d = 16 to 19 and 53
                  one cycle but are written over 16 cycles, and   word boundaries are staggered by link index     to 56 on every group and slot); RTL
                  reads for different delays land over 16         mod 4, and the unpacking buffer keeps three     assertions on retiming entries and
-                 cycles, so one-word buffers lose frames.        bytes of the previous word.                     packing bytes
-R3     medium    A phase step across 3 and 0 repeats or skips    The tracker passes one, two or three bits,      bench run ``drift``
+                 cycles, so one-word buffers lose frames.        bytes of the previous word.                     packing bytes; run 32
+R3     medium    A phase step across 3 and 0 repeats or skips    The tracker passes one, two or three bits,      bench run ``drift``; run 32
                  one bit, the aligner loses lock and counts      so the bit stream stays continuous and a
                  errors on a healthy link.                       slip costs no error.
 R4     medium    A late strobe shortens a crossing, the          Each crossing's entry has a presence flag and   bench run ``strobe``; partition bench
                  packing slot keeps an old byte marked valid,    commits as no data without a frame. The         case ``partition_cut`` (frame outputs
-                 and old hits reach the map.                     re-phased crossing shows no data (see R15).     held through a cut after phase 2)
+                 and old hits reach the map.                     re-phased crossing shows no data (see R15).     held through a cut after phase 2); run 32
 R5     medium    A delay change from 20 to 23 shows a frame      The unpacking buffer carries its word           bench run ``delays`` (writes during
-                 four crossings off, marked valid.               numbers, and a byte not in it shows no data.    traffic, jumps between 16 and 56)
+                 four crossings off, marked valid.               numbers, and a byte not in it shows no data.    traffic, jumps between 16 and 56); run 32
 R6     medium    The sample ports need buffers and the           Rows below the partitions hold port buffers     floorplan check; run 7 (no overflow);
                  partition inputs antenna cells, where the       and antenna cells. The outline is derived       run 32 (chain inputs buffered)
                  plan had only a margin. The keep-out            from the south rows, 1.2P, the clearance
@@ -38,7 +39,7 @@ R7     medium    The column west of the SRAMs cannot hold the    The column hold
 R8     medium    Utilization over the core less macros counts    Utilization is measured over the area that      floorplan check and its bad case with
                  the keep-out, so a strip at 61% reads 49%.      can take cells, and the strip on its own.       the keep-out counted; the strip's 56% is
                                                                                                                  open, 33.7% in run 32
-R9     low       At phase 3 a frame's last sample falls in the   Each frame is tagged with the crossing of its   bench run ``phases``
+R9     low       At phase 3 a frame's last sample falls in the   Each frame is tagged with the crossing of its   bench run ``phases``; run 32
                  next cycle, so a tag from the sampling cycle    last sample at the pins (see R12 for drift).
                  is one crossing early.
 R10    low       At 40 links a store needs 320 words and 20      N is chosen from 24 to 32 and the conflict is   run 2 (trial synthesis, N = 24 chosen)
@@ -47,20 +48,20 @@ R11    rejected  Claim that the top's clock latency eats the     No change. Port
                                                                                                                  (run 32 sign-off)
                  map outputs' 3.4 ns budget.                     clock arrival at the port registers.
 R12    high      A one-sample drift moves a frame's last sample  The tag is fixed at lock by an anchor, and a    bench run ``drift``; model test of the tag
-                 into the next crossing, so the link's hits      drift count keeps it until the drift reaches    rule
+                 into the next crossing, so the link's hits      drift count keeps it until the drift reaches    rule; run 32
                  show one crossing late with status valid.       half a crossing.
 R13    high      An AHB reset asserts asynchronously into the    Each reset enters the other domain only         bench runs ``resets`` and ``reset_min``;
-                 core domain during a register write, so a       through a synchroniser, as a synchronous        crossing check of the sign-off command
+                 core domain during a register write, so a       through a synchroniser, as a synchronous        crossing check of the sign-off command; run 32
                  6-bit delay can load a mix of old and new       flag. The toggles pass one more register
                  bits (63 from 16 to 47).                        than the flags, so no toggle from a reset is
                                                                  seen before its flag.
-R14    high      A stuck-high fast-OR bit makes every rotation   The hunt keeps eight candidate offsets, drops   bench run ``stuck``; model test
+R14    high      A stuck-high fast-OR bit makes every rotation   The hunt keeps eight candidate offsets, drops   bench run ``stuck``; model test; run 32
                  of a constant frame pass, so the link locks     one at its first error and locks only when
                  at a wrong offset.                              exactly one is left.
 R15    high      An early strobe skips write slots, and old      A re-phase restarts every store's fill count,   bench run ``strobe`` (off-phase strobe at
-                 words reach the map as valid 64 crossings       so every link shows no data for 64 crossings.   each phase, map checked for 64 crossings)
+                 words reach the map as valid 64 crossings       so every link shows no data for 64 crossings.   each phase, map checked for 64 crossings); run 32
                  later.
 R16    high      Real hits 101010 equal a loopback pattern       The loopback frame has marker 0 (0x15), which   bench run ``stuck`` (hits 101010 with
-                 with marker 1, so they vanish from the map and  no data frame can form.                         marker 1 pass); bench run ``calibration``
+                 with marker 1, so they vanish from the map and  no data frame can form.                         marker 1 pass); bench run ``calibration``; run 32
                  upset the calibration.
 =====  ========  ==============================================  ==============================================  ==========================================
