@@ -205,62 +205,35 @@ hclk        ``hclk``       50 MHz (20 ns),            25 MHz (40 ns)
                            asynchronous to core_clk
 ==========  =============  =========================  ==============================
 
-The block's trees are built and closed inside it. The clock reaches the
-registers of each level with the latencies below, read from the routed
-layouts of run 16 by the project's clock report with sign-off's extraction.
-The partition's figures count from its own ``core_clk`` pin, and the top's
-from the top's pins, with the partitions read as their timing models.
+The block's trees are built and closed inside it. The tables below give the
+clock's arrival at the registers of each level, midway between the early and
+the late arrival, with the constraints' 5% derates. The partition's figures
+count from its own ``core_clk`` pin, and the top's from the top's pins, with
+the partitions read as their timing models. Both count from the input of the
+``sg13g2_buf_4`` that the constraints put on every input, clocks included.
 
-===============  ========  =======  ========  =========  ========  ===
-level            clock     corner   min (ns)  mean (ns)  max (ns)  run
-===============  ========  =======  ========  =========  ========  ===
-link_partition   core_clk  slow     1.950     2.156      2.468     16
-link_partition   core_clk  typical  1.212     1.337      1.560     16
-link_partition   core_clk  fast     0.813     0.890      1.061     16
-sesheke_laf      core_clk  slow     4.119     4.390      4.684     16
-sesheke_laf      core_clk  typical  2.521     2.732      2.915     16
-sesheke_laf      core_clk  fast     1.665     1.830      1.955     16
-sesheke_laf      hclk      slow     0.530     0.541      0.557     16
-sesheke_laf      hclk      typical  0.326     0.334      0.341     16
-sesheke_laf      hclk      fast     0.211     0.218      0.225     16
-===============  ========  =======  ========  =========  ========  ===
+Every port budget counts from the mean clock arrival at the top's own
+registers, which is the figure that sign-off reports as the clock arrival.
+The constraints refer each port delay to the register whose arrival lies
+nearest that mean (``at_mean_arrival``). The partitions' registers are not in
+the mean. They sit behind the partitions' models, whose setup, hold and
+clock-to-output values carry the partition's own clock latency. The chip
+meets the budgets of the specification (inputs 2.9 ns for ``phy_sample``,
+3.3 ns for ``bx_strobe`` and ``cal_start``, outputs 3.7 ns for the map,
+10 ns for AHB) only when the registers outside that launch and capture
+these ports see their clock with the same latency as that mean. Any
+difference comes out of, or adds to, those budgets one for one.
 
-The timing models that ``make handoff`` writes give the insertion delay at
-each clock pin as its minimum and maximum clock-tree paths (rising edge),
-with the pin's capacitance. The top's tree reaches the partitions'
-``core_clk`` pins 1.85 to 2.02 ns after its own pin at the slow corner, and
-balances them against the partition's model.
+.. include:: integration_clocks.inc
 
-===============  ========  =======  ==============  ==============  ==========  ===
-model            clock     corner   min path (ns)   max path (ns)   pin (fF)    run
-===============  ========  =======  ==============  ==============  ==========  ===
-link_partition   core_clk  slow     1.181           2.175           184         16
-link_partition   core_clk  typical  0.756           1.410           167         16
-link_partition   core_clk  fast     0.519           0.982           151         16
-sesheke_laf      core_clk  slow     1.478           4.314           301         16
-sesheke_laf      core_clk  typical  0.995           2.728           272         16
-sesheke_laf      core_clk  fast     0.686           1.856           243         16
-sesheke_laf      hclk      slow     0.416           0.444           49          16
-sesheke_laf      hclk      typical  0.264           0.279           45          16
-sesheke_laf      hclk      fast     0.178           0.191           41          16
-===============  ========  =======  ==============  ==============  ==========  ===
-
-The models start at the clock pin itself. The register figures above also
-count the ``sg13g2_buf_4`` that the constraints put on every input, clocks
-included, so they read later than the models' paths.
-
-Every port budget counts from the mean clock arrival at the block's own
-registers. The chip meets the budgets of the specification (inputs 2.9 ns
-for ``phy_sample``, 3.3 ns for ``bx_strobe`` and ``cal_start``, outputs
-3.7 ns for the map, 10 ns for AHB) only when the registers outside that
-launch and capture these ports see their clock with the same latency as the
-block's registers. The chip's tree must therefore reach ``core_clk`` at the
-block's pin 4.39 ns (slow), 2.73 ns (typical) or 1.83 ns (fast) before it
-reaches the PHYs' sample registers and the trigger logic's map registers,
-and ``hclk`` 0.54, 0.33 or 0.22 ns before the fabric's registers. Any
-difference comes out of, or adds to, those budgets one for one. The block's
-latency changes by 2.6 ns from the slow to the fast corner, so the chip's
-balancing tree must be built from the same kit's cells to track it.
+The models start at the clock pin itself, without the input's driver and
+without the derates, so they read earlier than the register figures. A
+model's paths end at the earliest and the latest clock sink that the timer
+finds, and a macro's clock pin counts as a sink, an SRAM in the partition
+and a partition at the top. The chip's tree must therefore be balanced
+against the register figures, not against the models' paths. It must also be
+built from the same kit's cells, so that it tracks the block's latency from
+corner to corner.
 
 Resets
 ------
