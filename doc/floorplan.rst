@@ -237,48 +237,128 @@ use Metal2 to TopMetal1.
 Clocking
 --------
 
-``core_clk`` drives 6,864 flip-flops and 267 clock gates in each partition.
-With the library's fanout limit of 8 that is five levels of buffers below
-the root, so the tree is built with leaf clusters of 8 at most and a buffer
-every 100 along its trunk. The clock gates of the RTL stay in the tree, and
-each gets a subtree of its own. Where a gated subtree is small, the tree
-builder drives up to 16 leaf buffers from its first buffer, so after the
-tree every clock net with more than 8 loads is split into groups of 8, each
-behind a buffer, which keeps its leaves at one depth.
+Both levels build their trees with the flow's tree builder, with leaf
+clusters of 8 at most and a buffer every 100 along its own branches, from
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``. The clock gates of
+the RTL stay in the tree, and each gets a subtree of its own. Each level's
+tree script (``cts.tcl``) prepares the clock net before the builder runs, and
+its repair script (``cts_repair.tcl``) reshapes the built tree and then reads
+the constraints again, so that the port delays count from the registers'
+mean arrival. Setup is then repaired in the functional mode with the
+clock-tree margin of the technology set-up (0.23 ns), and hold at both
+corners with the test controls free and a margin of 0.10 ns, using the kit's
+delay cells, which are dont-use otherwise. Where a gated subtree is small,
+the builder drives up to 16 leaf buffers from its first buffer, so at both
+levels every clock net with more than 8 loads is split into groups of 8,
+each behind a buffer, which keeps its leaves at one depth.
+
+Partition tree
+~~~~~~~~~~~~~~
+
+``core_clk`` drives 6,862 flip-flops, 267 clock gates and the four clock pins
+of the SRAMs in each partition (run 32). With the library's fanout limit of
+8 that is five levels of buffers below the root. The clock pin drives one
+``sg13g2_buf_16`` beside it, which drives both tree roots, so that the pin
+loads one buffer input. The 16x buffer is freed for this place alone.
+
+The builder places leaf buffers by straight-line distance, which runs
+through the SRAMs. A leaf buffer moves to the side of the SRAMs that holds
+most of its sinks, and its sinks on any other side get a buffer of their
+own there, driven from the same net. A tree net that still has pins on two
+sides of an SRAM routes round the pair's west end, so its driver becomes a
+16x buffer.
+Each gated subtree's first buffer stands beside its clock gate, so that the
+gate's weak output drives no long wire.
 
 The SRAM clock pins are taken from an early branch, 0.5 to 0.8 ns ahead of
 the registers at the slow corner, so that the read path gains that much and
 most of the SRAM's input hold (0.7 to 1.0 ns at the slow corner) is paid.
-The four pins are held out of the tree builder's sinks. After the tree, one
-``sg13g2_buf_8`` in the channel, midway between them, drives all four, and
-its input taps a buffer of the register tree that no clock gate precedes.
-The branch buffer and its wire take 0.16 to 0.20 ns at the slow corner, so
-the tap's output must be about 0.8 ns ahead of the registers' mean
-arrival. At placement, with ideal clocks, the hold slack into the SRAMs is
--0.41 ns.
+The four pins are held out of the builder's sinks. After the tree, one
+``sg13g2_buf_8`` at the channel's west mouth drives all four, and its input
+taps an ungated buffer of the register tree. The branch buffer and its wire
+take 0.16 to 0.20 ns at the slow corner (run 8), and routing took 0.21 ns
+off the lead in run 10, so the tap is the one of the eight nearest whose
+placement estimate puts the SRAM clock nearest 0.72 ns ahead, within 0.62
+to 0.82 ns. At placement, with ideal clocks, the hold slack into the SRAMs
+was -0.41 ns (run 7).
 
-After the tree the constraints are read again, so that the port delays
-count from the registers' mean arrival. Setup is then repaired in the
-functional mode with the clock-tree margin of the technology set-up
-(0.23 ns), and hold at both corners with the test controls free and a
-margin of 0.10 ns, using the kit's delay cells, which are dont-use
-otherwise.
+Top tree
+~~~~~~~~
 
-==========================================  ===========  ===========
-tree figure (placement parasitics)          slow         fast
-==========================================  ===========  ===========
-register clock arrival, mean                2.16 ns      0.89 ns
-spread of the register arrivals             0.36 ns      0.15 ns
-SRAM clock ahead of the registers           0.61 ns      0.26 ns
-tree buffers, all ``sg13g2_buf_8``          2,338
-==========================================  ===========  ===========
+At the top, ``core_clk`` reaches the partitions' clock pins, which all lie
+in their bands, the top's 2,237 registers and its 26 clock gates (run 32).
+The port lies on the west edge, far from the middle of the sinks (1.9 mm in
+run 32). It drives one ``sg13g2_buf_16`` at the pin, and a trunk of 16x repeaters at
+most 700 apart takes the clock to the middle of the sinks, where the
+builder builds the tree below the last repeater. The clock gates on the
+port's net move first to the middle of their own sinks, as the builder
+would have done on the port's net. The builder balances each partition's
+clock pin against the top's registers with the insertion delay of the
+partition's timing view, and the stage stops on a view whose clock pin
+loads more than 1 pF, which is a partition without its tree.
 
-At the top,
-``core_clk`` enters on the west edge and runs as a trunk along the strip to
-the partitions' clock pins, which all lie in their bands, and to the top's
-2,237 registers on the core clock. The trunk is balanced against the
-insertion delay that each partition's timing view reports. ``hclk`` serves
-only the AHB slave (94 registers) at the west end.
+After the tree, ``cts_repair.tcl`` works in this order:
+
+==============================  ==============================================
+step                            rule
+==============================  ==============================================
+long leaves                     The register tree's region is a long strip
+                                (forty times wider than high in run 32), so a
+                                leaf buffer can drive sinks far along it. A sink more than
+                                400 from its leaf buffer moves to the nearest
+                                leaf buffer of the same tree that has room.
+                                Sinks with no such buffer near them are
+                                grouped along the strip, and each group gets a
+                                16x buffer at its centre, fed by a chain of
+                                16x repeaters every 400 that starts as many
+                                tree levels up as it has hops.
+partition pin buffers           Each partition's clock pin gets an
+                                ``sg13g2_buf_8`` of its own just outside the
+                                partition, so that the leaf wire ends on a
+                                buffer input and not on the pin and its
+                                antenna cell.
+long tree wires                 Every tree load more than 400 from its driver
+                                gets a 16x repeater halfway. The long-leaf
+                                chains' own hops are left alone.
+register tree                   Delay buffers come off the top of the register
+                                tree's delay chain until its registers are
+                                150 ps ahead of the mean of all registers at
+                                the slow corner, which centres the port
+                                registers within the 300 ps that sign-off
+                                allows.
+partition balance               A partition's registers are taken as clocked
+                                at its pin plus the view's insertion delay. A
+                                partition more than 50 ps late against the
+                                top's mean has its pin buffer fed from one tree
+                                buffer up, up to four levels, and one more than
+                                50 ps early gets up to four delay buffers ahead
+                                of its pin buffer. The stage stops if one is
+                                left more than 0.2 ns off, the allowance that
+                                the timing budgets keep for the balance.
+port registers                  A port register more than 150 ps early at the
+                                slow corner gets up to three delay buffers
+                                ahead of its clock pin, and one more than
+                                150 ps late takes its clock from one tree
+                                buffer up where that net has fewer than 8
+                                loads. The five furthest from the mean are
+                                logged.
+enable launchers                Every register that launches a clock-gate
+                                enable, port registers apart, takes its clock
+                                from one buffer up the tree, about 130 ps
+                                earlier, since the builder clocks the gates
+                                0.4 to 0.9 ns ahead of their registers.
+==============================  ==============================================
+
+The log then lists every clock pin's slew against the constraints'
+clock-path limit. Between the trunk's end and the register tree's root the
+builder leaves a chain of delay buffers, which it puts there to meet the
+clock gates' pins. ``hclk`` serves the AHB slave and its reset synchronizer
+(96 registers, run 32) at the west end, with no trunk.
+
+Tree figures
+~~~~~~~~~~~~
+
+.. include:: plan_clocks.inc
 
 Scan
 ----
