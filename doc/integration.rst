@@ -156,43 +156,31 @@ power at the typical corner, at 1.2 V, and holds the level's own supply pins
 at the ideal supply (the partition's TopMetal1 straps, the top's TopMetal2
 straps along their whole length).
 
-==============  ====  ==============  ===========  =====  ===================================  ===
-level           rail  drop            share        limit  worst instance                       run
-==============  ====  ==============  ===========  =====  ===================================  ===
-link_partition  VDD   0.634 mV        0.053%       1.0%   ``clkbuf_7_86_0_core_clk_regs``      20
-link_partition  VSS   0.958 mV        0.080%       1.0%   ``clkbuf_7_87_0_core_clk_regs``      20
-sesheke_laf     VDD   0.904 mV        0.075%       1.5%   ``clkbuf_leaf_7_core_clk``           20
-sesheke_laf     VSS   0.933 mV        0.078%       1.5%   ``clkbuf_leaf_7_core_clk``           20
-both levels     VDD   1.538 mV        0.128%       2.5%                                        20
-both levels     VSS   1.891 mV        0.158%       2.5%                                        20
-==============  ====  ==============  ===========  =====  ===================================  ===
+.. include:: integration_tables.inc
+   :start-after: .. begin ir
+   :end-before: .. end ir
 
 The top's analysis holds every TopMetal2 strap at the supply along its whole
 length. When the chip feeds the straps at their ends only, each strap also
-drops along its own length. At run 16's workload of 225 mA (270.1 mW at 1.2 V)
-shared by 27 VDD straps, a strap carries about 8.3 mA. At 14.5 mohm per
-square, the value that sign-off's grid analysis takes for TopMetal2, a
-4989.60 um strap of 5.00 um has 14.5 ohm, and fed at both ends it drops
-I R / 8, about 15 mV (1.25%). With the top's own 0.14% that stays within
-the top's 1.5% share, but with little in hand. This is an estimate for a
-uniform load, not an analysis, and the chip's own grid analysis must
-confirm it with its real feed points.
+drops along its own length.
+
+.. include:: integration_tables.inc
+   :start-after: .. begin straps
+   :end-before: .. end straps
+
+This is an estimate for a uniform load, not an analysis, and the chip's own
+grid analysis must confirm it with its real feed points.
 
 Workload power
 ~~~~~~~~~~~~~~
 
-The power is that of the bench's sustained workload (15.6 us with all 96
-links busy), in the functional mode at the typical corner, with activity
-from a simulation without cell delays, so glitch power is left out.
+The power is that of the bench's sustained workload, with all 96 links
+busy, in the functional mode at the typical corner, with activity from a
+simulation without cell delays, so glitch power is left out.
 
-==============  ==========  =================================================  ===
-level           power       of which                                           run
-==============  ==========  =================================================  ===
-link_partition  64.6 mW     clock 21.0 and SRAMs 9.1 mW, with 0.012 mW of        20
-                            leakage
-sesheke_laf     268.8 mW    four partitions 258.5 mW and the top's own cells   20
-                            10.3 mW (clock 6.7 mW)
-==============  ==========  =================================================  ===
+.. include:: integration_tables.inc
+   :start-after: .. begin power
+   :end-before: .. end power
 
 Clocks
 ------
@@ -224,7 +212,9 @@ meets the budgets of the specification (inputs 2.9 ns for ``phy_sample``,
 these ports see their clock with the same latency as that mean. Any
 difference comes out of, or adds to, those budgets one for one.
 
-.. include:: integration_clocks.inc
+.. include:: integration_tables.inc
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
 The models start at the clock pin itself, without the input's driver and
 without the derates, so they read earlier than the register figures. A
@@ -300,18 +290,12 @@ Every flip-flop of the block is a scan flip-flop on one of 20 chains, from
 beside them on the west edge. No chain changes clock. The chains of the partitions pass through the top's
 ``scan_in`` and ``scan_out`` with no flip-flop of the top on them.
 
-==========  ===================================  =========  ===============  ===
-chains      contents                             clock      length           run
-==========  ===================================  =========  ===============  ===
-0 to 15     partition p = k div 4, its chain     core_clk   1,716 each       16
-            k mod 4
-16 to 18    the top's core_clk registers         core_clk   745, 746, 746    16
-19          the top's hclk registers             hclk       96               16
-==========  ===================================  =========  ===============  ===
+.. include:: integration_tables.inc
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
-The longest chain sets the shift length at 1,716 cycles. Every chain was
-shifted through the routed netlist of run 16 by the project's scan shift
-check.
+Every chain was shifted through the routed netlists of run 32 by the
+project's scan shift check, at both levels.
 
 =======  =============  ===========  ======================================
 mode     ``test_mode``  ``scan_en``  clocks
@@ -324,8 +308,7 @@ In the shift mode the scan ports have 10 ns of the 40 ns cycle outside the
 block, and ``scan_en`` and ``test_mode`` are timed as inputs of core_clk.
 While ``test_mode`` is high the SRAMs are disabled and the reset
 synchronizers are bypassed. Outside the shift mode ``scan_out`` carries no
-function, and the chains that end on an SRAM read capture register (3, 7, 11
-and 15) are unknown after reset until the stores have been written.
+function.
 
 Antenna values at the boundary
 ------------------------------
@@ -333,49 +316,25 @@ Antenna values at the boundary
 The kit's antenna rules use the OXIDE1 model. The LEF of each level gives
 every pin its gate area, its diffusion area, and the metal and cut areas
 inside the level on each layer, so that the chip's router checks its own
-wires to the pin against them. The figures below are read from the routed
-top of run 16.
+wires to the pin against them.
 
-==============================================  ===============  ==================  =============
-top-level pins                                  gate area (um2)  diffusion (um2)     metal inside,
-                                                                                     largest (um2)
-==============================================  ===============  ==================  =============
-``phy_sample``                                  0.1807           0                   5.1
-``bx_strobe``                                   0.1092           0                   2.1
-``cal_start``                                   0.1092           2.0154 (diode)      88
-``core_clk``                                    1.4508           0                   389
-``core_rst_n``                                  0.3146           0                   5.3
-``hclk``                                        0.7254           0                   59
-``hresetn``, ``hsel``, ``hready``,              0.1807           0                   18
-``hwrite``, ``hsize``, ``hwdata``,
-``htrans[1]``, ``scan_en``
-``haddr[11:0]``                                 0.1807           0, or 2.0154 on     83
-                                                                 bits 2, 6, 10, 11
-``haddr[31:12]``, ``htrans[0]``                 none             none                none
-``test_mode``                                   0.2132           0                   4.1
-``scan_in``                                     0.1092 to        0, or 2.0154 on     562
-                                                0.7254           12 chains
-``map_bits``, ``map_status``, ``cal_trigger``,  0                0.7086              198
-``hrdata``, ``hreadyout``, ``hresp``
-``map_strobe``                                  0                0.7068              223
-``scan_out``                                    0                0.7068 to 2.8272    460
-==============================================  ===============  ==================  =============
+.. include:: integration_tables.inc
+   :start-after: .. begin antenna
+   :end-before: .. end antenna
 
-The scan ports carry the long wires between the west edge and the
-partitions, hence their metal areas.
-
-The partition's inputs have 0.1092 um2 of gate (a delay cell) on
-``sample_in``, ``xing_phase``, ``xing_rephase``, ``reg_req``,
-``reg_write`` and ``scan_in``, 0.1807 um2 on the other inputs and 1.4508
-um2 on ``core_clk``. Its outputs have 0.7086 um2 of diffusion (0.7068 on
-``scan_out``), and ``reg_rdata[31:16]``, which are tied low, 0.2992 um2.
-``reg_wdata[31:16]`` reach no cell.
+A diffusion area of 2.0154 um2 on an input is an antenna diode that the
+router added inside the block. ``haddr[31:12]`` and ``htrans[0]`` reach no
+cell, and ``reg_wdata[31:16]`` of the partition reach no cell either. The
+partition ties ``reg_rdata[31:16]`` low, hence their smaller diffusion.
 
 Views
 -----
 
 ``make handoff`` writes the views of each level to
-``build/handoff/LEVEL/``, from the routed layout of that level.
+``build/handoff/LEVEL/``, from the routed layout of that level, and the
+tables of these notes to ``build/handoff/doc/``. ``make handoff-doc
+HANDOFF_RUN=N`` copies the tables into the documents, naming run N, which
+must be the run that built the layouts in the build folder.
 
 =============================  ===================================================================
 view                           contents

@@ -86,12 +86,13 @@ endef
 $(eval $(call handoff_level,link_partition))
 $(eval $(call handoff_level,sesheke_laf))
 
-handoff: handoff-link_partition handoff-sesheke_laf handoff-clocks
+handoff: handoff-link_partition handoff-sesheke_laf handoff-tables
 
-# Clock figures of the integration notes and the plan, from the project's
-# clock report on sign-off's extraction of each level and from the models
-# above. The generator refuses sign-off results of another layout.
-HANDOFF_CLOCKS = $(HANDOFF_BUILD)/clocks
+# Tables of the integration notes and the plan's clock figures, from the
+# project's clock report on sign-off's extraction of each level, sign-off's
+# own results and the views above. The generator refuses sign-off results of
+# another layout.
+HANDOFF_DOC = $(HANDOFF_BUILD)/doc
 HANDOFF_CLOCK_JOBS ?= 3
 HANDOFF_CLOCK_SCRIPTS = $(addprefix $(HANDOFF_ROOT)/scripts/,clock_report.py clock_report.tcl flat_timing.py flat_timing.tcl)
 HANDOFF_CLOCK_LEVEL.link_partition = partition --partition $(HANDOFF_ROOT)/build/signoff/link_partition
@@ -100,29 +101,33 @@ HANDOFF_CLOCK_LEVEL.sesheke_laf = views --top $(HANDOFF_ROOT)/build/signoff/sesh
 HANDOFF_CLOCK_VIEWS.sesheke_laf = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/build/link_partition/views/link_partition_$(corner).lib)
 
 define handoff_clock_report
-$(HANDOFF_CLOCKS)/$(1)/clock_report.rpt: $(HANDOFF_ROOT)/build/signoff/$(1)/report.json $(HANDOFF_CLOCK_SCRIPTS) \
+$(HANDOFF_DOC)/$(1)/clock_report.rpt: $(HANDOFF_ROOT)/build/signoff/$(1)/report.json $(HANDOFF_CLOCK_SCRIPTS) \
 		$(HANDOFF_ROOT)/constraints/$(1).sdc $(HANDOFF_CLOCK_VIEWS.$(1))
-	mkdir -p $(HANDOFF_CLOCKS)/$(1)
-	$$(PYTHON) $$(HANDOFF_ROOT)/scripts/clock_report.py $(HANDOFF_CLOCK_LEVEL.$(1)) --work $(HANDOFF_CLOCKS)/$(1) \
-		--jobs $$(HANDOFF_CLOCK_JOBS) > $(HANDOFF_CLOCKS)/$(1).log 2>&1 \
-		|| { rm -f $$@; tail -5 $(HANDOFF_CLOCKS)/$(1).log; exit 1; }
+	mkdir -p $(HANDOFF_DOC)/$(1)
+	$$(PYTHON) $$(HANDOFF_ROOT)/scripts/clock_report.py $(HANDOFF_CLOCK_LEVEL.$(1)) --work $(HANDOFF_DOC)/$(1) \
+		--jobs $$(HANDOFF_CLOCK_JOBS) > $(HANDOFF_DOC)/$(1).log 2>&1 \
+		|| { rm -f $$@; tail -5 $(HANDOFF_DOC)/$(1).log; exit 1; }
 endef
 
 $(eval $(call handoff_clock_report,link_partition))
 $(eval $(call handoff_clock_report,sesheke_laf))
 
-HANDOFF_CLOCK_TABLES = $(addprefix $(HANDOFF_CLOCKS)/,integration_clocks.inc plan_clocks.inc)
-HANDOFF_CLOCK_INPUTS = $(HANDOFF_FLOW)/clock_tables.py \
-	$(foreach level,link_partition sesheke_laf,$(HANDOFF_CLOCKS)/$(level)/clock_report.rpt \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(level)/$(level)_$(corner).lib))
-clock_tables = $(PYTHON) $(HANDOFF_FLOW)/clock_tables.py --root $(HANDOFF_ROOT) $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN)) \
-	--integration $(word 1,$(HANDOFF_CLOCK_TABLES)) --plan $(word 2,$(HANDOFF_CLOCK_TABLES))
+HANDOFF_TABLES = $(addprefix $(HANDOFF_DOC)/,integration_tables.inc plan_clocks.inc)
+handoff_table_inputs = $(HANDOFF_DOC)/$(1)/clock_report.rpt $(HANDOFF_BUILD)/$(1)/antenna.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/$(1)/$(1)_$(corner).lib) \
+	$(HANDOFF_ROOT)/build/signoff/$(1)/report.json $(HANDOFF_ROOT)/signoff/$(1).limits.toml \
+	$(foreach rail,VDD VSS,$(addprefix $(HANDOFF_ROOT)/build/signoff/$(1)/ir/$(rail),.log .voltage.csv)) \
+	$(HANDOFF_ROOT)/build/$(1)/reports/placed.json
+HANDOFF_TABLE_INPUTS = $(HANDOFF_FLOW)/doc_tables.py $(HANDOFF_BUILD)/sesheke_laf/sesheke_laf.lef \
+	$(call handoff_table_inputs,link_partition) $(call handoff_table_inputs,sesheke_laf)
+doc_tables = $(PYTHON) $(HANDOFF_FLOW)/doc_tables.py --root $(HANDOFF_ROOT) $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN)) \
+	--integration $(word 1,$(HANDOFF_TABLES)) --plan $(word 2,$(HANDOFF_TABLES))
 
-.PHONY: handoff-clocks handoff-doc
-handoff-clocks: $(HANDOFF_CLOCK_TABLES)
+.PHONY: handoff-tables handoff-doc
+handoff-tables: $(HANDOFF_TABLES)
 
-$(HANDOFF_CLOCK_TABLES) &: $(HANDOFF_CLOCK_INPUTS)
-	$(clock_tables)
+$(HANDOFF_TABLES) &: $(HANDOFF_TABLE_INPUTS)
+	$(doc_tables)
 
 # The copies in doc/ name the run that built the layouts, which only the
 # caller knows.
@@ -132,10 +137,10 @@ $(error handoff-doc: name the run that built the layouts in build/, as in make h
 endif
 endif
 
-handoff-doc: $(HANDOFF_CLOCK_INPUTS)
-	$(clock_tables)
-	cp $(word 1,$(HANDOFF_CLOCK_TABLES)) $(HANDOFF_ROOT)/doc/integration_clocks.inc
-	cp $(word 2,$(HANDOFF_CLOCK_TABLES)) $(HANDOFF_ROOT)/doc/plan_clocks.inc
+handoff-doc: $(HANDOFF_TABLE_INPUTS)
+	$(doc_tables)
+	cp $(word 1,$(HANDOFF_TABLES)) $(HANDOFF_ROOT)/doc/integration_tables.inc
+	cp $(word 2,$(HANDOFF_TABLES)) $(HANDOFF_ROOT)/doc/plan_clocks.inc
 
 # Each level's slow timing model against its own layout at a few ports, with
 # and without the derates of its SDC, each port timed against its own clock.
