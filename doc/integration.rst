@@ -7,13 +7,16 @@ and holds four placed instances of the hardened ``link_partition``
 (``u_part0`` to ``u_part3``) and the top's own logic. The receiver PHYs lie
 south of it, the trigger logic north of it, and the AHB fabric and the
 chip's clock and reset sources to the west. The function and the register
-map are in the Sesheke-LAF specification and the Sesheke-LAF interface. The
-block is not yet signed off (see `Open items`_).
+map are in the Sesheke-LAF specification and the Sesheke-LAF interface.
+Release 1.1 (commit b0e5e19, run 32) passes the sign-off command at both
+levels, and two of the project's own checks still miss their targets (see
+`Open items`_).
 
-Figures in these notes come from the routed layouts of run 20, the layouts
-of release 1.0, and from the sign-off command's results on them, where a
-table names run 20. Tables that name run 16 have not yet been read again on
-run 20's layouts.
+Figures in these notes come from the routed layouts of run 32, the layouts
+of release 1.1, from the sign-off command's results on them and from the
+hand-off views built from them. Each table names the run that made it. The
+tables of clocks, static IR drop, workload power, scan chains and antenna
+values are written by ``make handoff`` from the layouts in the build folder.
 
 Link count
 ----------
@@ -21,8 +24,8 @@ Link count
 Each partition serves 24 links, so the block serves 96 front-end chips and
 drives a chip map of 576 bits and a status of 192 bits. The concentrator was
 first planned for the 128 chips of one detector sector. Trial synthesis put
-a partition of 32 links at about 64,000 logic cells against 17,000 planned,
-so the link count was set to 24 (the specification, section Rates and
+a partition of 32 links at about 64,000 logic cells against 17,000 planned
+(run 2), so the link count was set to 24 (the specification, section Rates and
 sizes). The experiment therefore needs a third more concentrators than
 128 links each would give, and the trigger logic must take a 576-bit map in
 place of a 768-bit one. ``LINKS`` (0x00C) reads 96.
@@ -33,14 +36,14 @@ Outline and keep-out
 ====================================  ====================================  ===
 item (um)                             value                                 run
 ====================================  ====================================  ===
-outline                               0 to 4989.60 by 0 to 1663.20          16
-core                                  5.28 to 4984.32 by 7.56 to 1655.64    16
-keep-out, north-east corner           x 3991.68 to 4989.60,                 16
+outline                               0 to 4989.60 by 0 to 1663.20          32
+core                                  5.28 to 4984.32 by 7.56 to 1655.64    32
+keep-out, north-east corner           x 3991.68 to 4989.60,                 32
                                       y 1496.88 to 1663.20
                                       (997.92 by 166.32)
-partitions, R0, lower edge y 31.68    x 32.16, 1270.56, 2508.96, 3747.36,   16
+partitions, R0, lower edge y 31.68    x 32.16, 1270.56, 2508.96, 3747.36,   32
                                       each 1209.60 by 1451.52
-channels between partitions           28.80                                 16
+channels between partitions           28.80                                 32
 ====================================  ====================================  ===
 
 The keep-out is reserved for the chip's process monitor and its ESD clamp.
@@ -64,7 +67,7 @@ Pins
 Every signal pin is a 0.20 um by 1.00 um rectangle on the outline, on the
 routing tracks, with its full length inside the block. Where two layers are
 named, neighbouring pins alternate between them. The spans are those of the
-routed layout of run 16.
+routed layout of run 32.
 
 ==========================================  =====  ======  =====================  ==============
 ports                                       count  edge    span (um)              layers
@@ -102,7 +105,7 @@ Partition pins
 
 The partition's view is also delivered, for the top's own checks and for
 reuse. Its coordinates are its own, with the origin at its south-west
-corner.
+corner. The spans are those of the routed partition of run 32.
 
 ==========================================  =====  ======  =====================  ==============
 ports                                       count  edge    span (um)              layers
@@ -121,9 +124,9 @@ Power
 The block has one supply, VDD at 1.2 V, and ground VSS. Its supply pins are
 its horizontal TopMetal2 straps, 5.00 um wide, one VDD and one VSS in each
 60.00 um, which run across the whole outline and end on its west and east
-edges (run 16). The five straps that pass the keep-out end at x 3989.68 and
-reach only the west edge. A thinner VDD strap (2.00 um) runs at y 9.00 to 11.00 from
-x 40.98 to 4983.18.
+edges (run 32). The five straps that pass the keep-out end at x 3989.68 and
+reach only the west edge. A thinner VDD strap (2.00 um) runs at y 9.00 to
+11.00 from x 40.98 to 4983.18.
 
 =======  ==========================================  =================================
 net      lower edges of the 5.00 um straps (y, um)   length
@@ -272,13 +275,15 @@ size other than 32 bits, unaligned address, or core     1, with ``hresp`` high  
 in reset when the transfer starts
 core reset during the data phase                        ``hresp`` rises two or three  ERROR
                                                         hclk cycles after the pin
-transfer at the third hclk edge after ``hresetn``       one more than above           as above
-rises
+transfer at the third hclk edge after ``hresetn``       one more than above, or 3,    as above
+rises                                                   the last with ``hresp``
+                                                        high, with the core in reset
 ======================================================  ============================  ========
 
-The bench's reset tests printed 10 wait states for writes to a top register
-and 11 for the first access after ``hresetn`` (the sign-off bench of
-run 16). Only one transfer is outstanding at a time, and ERROR is the usual
+The bench's reset tests printed 10 wait states for writes to a top register,
+11 for the first access after ``hresetn``, and 3, the last with ``hresp``
+high, for a write at the third hclk edge after ``hresetn`` with the core in
+reset (the sign-off bench of run 32). Only one transfer is outstanding at a time, and ERROR is the usual
 two-cycle response. The chip's fabric must allow at least 12 wait states
 before it takes a transfer as lost.
 
@@ -368,27 +373,20 @@ Corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
 Open items
 ----------
 
-The block is not signed off. Run 20 leaves these items, each standing in
-the sign-off pending list with its figure:
+Release 1.1 passes the sign-off command at both levels. Two of the project's
+own checks miss their targets, and each stands in the sign-off pending list
+with its figure:
 
-* The partition's LVS finds one short between two nets of link 20's delay
-  line, which the router and the DRC deck pass. The top's LVS cannot sign
-  the partition off while it stands.
-* After a re-phase that cuts a crossing past phase 2, a partition loads its
-  frame outputs one cycle early. The map shows no data in that crossing, so
-  the block's pins never show it.
-* One capacitance in the partition (314.5 fF against 300 fF) and one slew
-  at the top (2.595 ns against 2.507 ns), both at the slow corner.
-* 19 clock tree buffer inputs in the partition have more than the 220 ps
-  clock-path slew at the slow corner.
-* The layer RC table misses its target at both levels, and the top strip
-  runs at 33.7% where 56% was the starting point (the Sesheke-LAF
-  implementation plan, section Technology set-up).
+* The layer RC table misses its target at both levels (the Sesheke-LAF
+  implementation plan, section Correlation). It sets only the estimates
+  before routing, and sign-off times the extracted layouts.
+* The top strip runs at 33.7% where 56% was the starting point (run 32, the
+  Sesheke-LAF implementation plan, section Strip).
 
 These were not checked, or not checked here:
 
-* Metal density. Neither level has metal fill, and sign-off's DRC did not
-  check density. The chip's fill must cover the block.
+* Metal density. Neither level has metal fill, and sign-off's DRC ran no
+  density rule (run 32). The chip's fill must cover the block.
 * The SRAM's inside, which DRC and LVS read as the kit's black box.
 * The scan capture cycle (``test_mode`` high, ``scan_en`` low), which is
   not a mode of the constraints and was not timed.
