@@ -7,9 +7,9 @@ near the south edge of the top ``sesheke_laf``. Both levels are built with the
 installed OpenROAD flow scripts, driven from ``flow.mk`` with one configuration
 and a set of hook scripts per level in ``flow/``. Sizes are in micrometres
 unless a unit is given. The row height is 3.78 and the site width 0.48. The
-figures below are those of the current RTL, at 24 links per partition
-(N = 24), and are recomputed by ``flow/lib/outline.py`` whenever synthesis
-changes.
+figures below are those of the RTL of release 1.1, at 24 links per partition
+(N = 24), as run 32 built it. ``flow/lib/outline.py`` recomputes the
+outline whenever synthesis changes.
 
 Partition floorplan
 -------------------
@@ -31,18 +31,18 @@ P is the smallest multiple of the site width for which
 where rows() cuts a height to whole rows and 39 rows are those that one SRAM
 and its halo rows cover.
 
-==========================================  ===============
-quantity                                    value
-==========================================  ===============
-A from synthesis, with scan and ties        785,807 um2
-rows needed at 52%                          1,511,167 um2
-P                                           1209.60
-outline height 1.2P                         1451.52
-core (margins 5.28 and 7.56)                1199.04 x 1436.40
-cell area measured at floorplan             789,928 um2
-rows measured at floorplan                  1,512,336 um2
-utilization measured at floorplan           52.2%
-==========================================  ===============
+==========================================  =================  ===
+quantity                                    value              run
+==========================================  =================  ===
+A from synthesis, with scan and ties        786,370 um2        32
+rows needed at 52%                          1,512,250 um2      32
+P                                           1209.60            32
+outline height 1.2P                         1451.52            32
+core (margins 5.28 and 7.56)                1199.04 x 1436.40  32
+cell area measured at floorplan             790,325 um2        32
+rows measured at floorplan                  1,512,336 um2      32
+utilization measured at floorplan           52.3%              32
+==========================================  =================  ===
 
 The floorplan step splits the tie cells to one per load, which adds the
 4,000 um2 between the two cell areas. P moves with the square root of the
@@ -129,11 +129,12 @@ use Metal2 to Metal5.
 
 The partition's share of the static drop is 1.0% (12 mV at 1.2 V). Sign-off
 feeds the grid at its TopMetal1 pins, so the drop inside the partition is
-that of the rails and vias. A partition of 52,000 cells is taken at 40 mW,
-33 mA over 1.76 mm2, which is 0.072 mA per mm of rail. A rail of 0.25 ohm/um
-fed from both ends every 50.4 drops I r L^2 / 8, about 6 uV, and the via
-stack under each strap crossing carries under 0.1 mA. The strap pitch is
-therefore set by the top's connection and by routing, not by the drop. Over
+that of the rails and vias. At the workload power of run 32, 64.7 mW, the
+partition draws 54 mA over 1.76 mm2, which is 0.12 mA per mm of rail. A rail
+of 0.25 ohm/um fed from both ends every 50.4 drops I r L^2 / 8, about 9 uV,
+and the via stack under each strap crossing carries under 0.1 mA. The strap
+pitch is therefore set by the top's connection and by routing, not by the
+drop. Over
 each SRAM the eight Metal5 straps take about 45 of the 326 tracks.
 
 Top floorplan
@@ -393,6 +394,21 @@ placement          timing-driven and routability-driven global placement at
                    stitching, port buffers, design repair, detailed
                    placement, then setup repair with the placement margin of
                    the technology set-up and a second legalization
+clock tree         the level's tree and repair scripts (see `Clocking`_),
+                   setup repair with the clock-tree margin of the
+                   technology set-up, hold repair to 0.10 ns
+global route       layer reserves of the level's own, the top's antenna
+                   cells at the partitions' edges, then the stock repair on
+                   the global routes with 30% of slew and 15% of
+                   capacitance in hand, setup to 0.30 ns (partition) and
+                   0.15 ns (top) and hold to 0.08 ns, with the test
+                   controls held low
+detailed route     different nets' cuts on Via1 to Via4 held 0.23 apart,
+                   antenna repair after routing at the top, fill cells
+ECO                on the routed layout with sign-off's extraction, repair of
+                   slew, capacitance, fanout, setup and hold, and of
+                   antennas in the partition, wherever that extraction
+                   shows a miss, and a layout without one passes unchanged
 =================  ==========================================================
 
 Setup repair holds ``scan_en`` and ``test_mode`` at 0 while it runs, as
@@ -401,12 +417,13 @@ hold repair after the clock tree also sees the shift paths.
 
 Corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C), with the SRAM views
 of both. Every OpenROAD step runs on eight threads (six up to run 19), so
-that a run repeats exactly. A stage reruns only when the hash of its inputs changes: RTL, SDC,
-configuration, technology set-up, tool versions, the outline and its own
-scripts. The top's floorplan and placement read the partition's views (LEF
-and one Liberty model per corner), written from its placed database, each corner in a session of
-its own, with the constraints' ``SDC_FOR_VIEWS`` setting. The views have
-ideal clocks, so figures of the top that rest on them are estimates.
+that a run repeats exactly. A stage reruns only when the hash of its inputs
+changes: RTL, SDC, configuration, technology set-up, tool versions, the
+outline and its own scripts. The top reads the partition's views (LEF and
+one Liberty model per corner), written from the partition's layout as
+sign-off reads it, after the ECO, with its extraction at each corner and its
+built tree. Each corner is written in a session of its own, with the
+constraints' ``SDC_FOR_VIEWS`` setting.
 
 Technology set-up
 -----------------
@@ -522,7 +539,8 @@ levels of run 14. The top has a track use of its own, centred on its long
 nets of run 16, and the flow takes the top's table whenever the loaded block
 is the top. The margins follow from the partition's table, and grew from
 0.34 and 0.19 ns to 0.38 and 0.23 ns when that table was fitted (run 16).
-They are the same at both levels.
+They are the same at both levels. Neither the table nor the margins have
+changed since run 17, so these runs still give their origin.
 
 The later stages' margins are settings of each level, not of the
 generator, and rest on runs. Repair on the global routes works to 0.30 ns
@@ -546,24 +564,24 @@ the routed, extracted layout. It passes when no endpoint that met the
 stage's margin misses by more than 100 ps after routing.
 
 =================================================  ===============  ===============  ===============  ===============  =======
-figure                                             run 14           run 16           run 17           run 20           target
+figure                                             run 14           run 16           run 17           run 32           target
 =================================================  ===============  ===============  ===============  ===============  =======
-partition, nets within 10%, typical                24.2% of 5,564   57.1% of 5,662   57.1%            55.3% of 5,598   90%
-partition, nets within 10%, slow and fast          22.8%, 23.9%     57.2%, 57.2%                      55.6%, 55.4%     90%
-partition, mean and spread of the error            -15.0%, 13.3%    +3.7%, 14.9%
-top, nets within 10%, typical                      6.1% of 4,355    42.5% of 4,363   68.3% of 4,363   68.8% of 4,384   90%
-top, nets within 10%, slow and fast                5.8%, 6.3%       40.1%, 46.0%     67.1%, 65.7%     68.3%, 66.0%     90%
-top, mean and spread of the error                  26% low          -4.2%, 17.6%
+partition, nets within 10%, typical                24.2% of 5,564   57.1% of 5,662   57.1%            54.7% of 5,658   90%
+partition, nets within 10%, slow and fast          22.8%, 23.9%     57.2%, 57.2%                      54.8%, 54.7%     90%
+partition, mean and spread of the error            -15.0%, 13.3%    +3.7%, 14.9%                      +3.8%, 14.6%
+top, nets within 10%, typical                      6.1% of 4,355    42.5% of 4,363   68.3% of 4,363   70.9% of 4,724   90%
+top, nets within 10%, slow and fast                5.8%, 6.3%       40.1%, 46.0%     67.1%, 65.7%     69.1%, 67.2%     90%
+top, mean and spread of the error                  26% low          -4.2%, 17.6%                      +4.5%, 19.8%
 partition, endpoints over 100 ps, placement and    1, 1             0, 0                              0, 0             0
 tree
 top, endpoints over 100 ps, placement and tree     62, 62           12, 12           2, 2             0, 0             0
 =================================================  ===============  ===============  ===============  ===============  =======
 
 The error is table over extraction less one, and its spread is one standard
-deviation over the nets. Runs 14, 16 and 20 measured their own layouts. Run 17
-built no layout. It measured run 16's layouts again with the top's own
-table and with the constraints that give the top's register read path two
-cycles.
+deviation over the nets, both at the typical corner. Runs 14, 16 and 32
+measured their own layouts. Run 17 built no layout. It measured run 16's
+layouts again with the top's own table and with the constraints that give
+the top's register read path two cycles.
 
 The layer RC target is missed at both levels after three attempts, each
 measured on run 16's layouts at the typical corner (runs, record 17):
@@ -576,10 +594,11 @@ one least-squares fit to both levels (run 16)     57.1%       42.5%
 the top with a track use of its own (run 17)      57.1%       68.3%
 ================================================  ==========  ==========
 
-The best figures are 57.1% (partition) and 68.3% (top), with the tables
-that the flow now uses. What limits them is how much of each net's length
-runs beside another wire on the next track of its layer. That share sets
-the error (correlation -0.84 in the partition, -0.75 at the top), it is
+With the tables that the flow now uses, run 32 reads 54.7% (partition) and
+70.9% (top) at the typical corner. What limits them is how much of each
+net's length runs beside another wire on the next track of its layer. On
+run 16's nets that share sets the error (correlation -0.84 in the partition,
+-0.75 at the top, run 17), it is
 settled only by detailed routing, and it spreads far wider from net to net
 than the 0.11 about the assumed share within which one capacitance per
 layer keeps a net within 10%. Two values per layer, one for a lone wire and
@@ -597,14 +616,13 @@ placement margin of 0.97 ns (0.86 ns after the tree) would have been needed,
 over 13% of the cycle on every endpoint. A trial of run 16 with a margin of
 0.45 ns on the global routes still lost 0.58 ns on it from the global route
 to extraction. The constraints now give the path from the command address
-two cycles, with an assertion that covers it. Two endpoints remain in run 17
-(``ack_rdata[4]`` and ``ack_rdata[14]``, +1.82 ns after placement and
--0.13 ns after routing), and they would need a placement margin of 1.85 ns.
-Their paths start at ``u_regs/reg_write``, which also drives the register
-bus to the four partitions. After routing its first buffer alone takes
-1.12 ns on that load, and the capturing register's clock arrives 0.42 ns
-before the launching one. The best figure is therefore 2 endpoints, limited
-by the long nets of the strip that no estimate before routing sees.
+two cycles, with an assertion that covers it. Two endpoints remained in
+run 17 (``ack_rdata[4]`` and ``ack_rdata[14]``, +1.82 ns after placement and
+-0.13 ns after routing). Their paths start at ``u_regs/reg_write``, which
+also drives the register bus to the four partitions, and after routing its
+first buffer alone took 1.12 ns on that load. Runs 20 and 32 have no
+endpoint that breaks the rule at either level, after placement or after
+the tree.
 
 Floorplan check
 ---------------
