@@ -32,7 +32,8 @@ Port delays count from the mean clock arrival at the registers of the level
 (``at_mean_arrival``). The top's clock tree is balanced against the insertion
 delay in each partition's timing view, so the mean arrival at a partition's
 registers and at the top's registers are taken as equal. The budgets below
-keep 0.2 ns for what that balance leaves over.
+keep 0.2 ns for what that balance leaves over. The implementation plan,
+section Clocking, gives the balance of the release's layouts.
 
 Kit figures
 -----------
@@ -147,8 +148,10 @@ partition          7.1 less 1.05 x (port buffer 0.20 + 5 mm 2.00)  4.7 ns
 Both are rounded down to 0.1 ns. They hold in the functional mode.
 
 In the shift mode the pin reaches every register through the bypass of
-``reset_sync``, and with it the whole reset tree, 5.5 ns inside a partition
-at the slow corner (runs, record 11). The shift cycle is 40 ns, so the bound
+``reset_sync``, and with it the whole reset tree. Inside a partition that
+path arrived at 5.5 ns at the slow corner in run 10 (runs, record 11), and
+at 5.34 ns in run 32's sign-off, counted as the constraints count it from
+the clock edge at the mean register. The shift cycle is 40 ns, so the bound
 there is half of it at the top (20 ns) and, as for the scan ports, 12.6 ns in
 a partition.
 
@@ -284,4 +287,6 @@ over 100 um falls within 10% of extraction. The same search on the partition
 gained nothing on held-out nets, so the partition keeps the shares above.
 One value per layer cannot follow the spread in how much of each net runs
 beside a neighbour on the next track, which sets the rest of the error
-(run 17).
+(run 17). The shares have not been fitted again since run 17, so these runs
+still give their origin. The implementation plan, section Correlation, gives
+the correlation that run 32 measured with them.
