@@ -186,7 +186,7 @@ def check_layout(root, level):
             raise InputError(f"{path} differs from the file that sign-off read ({report}), run make signoff-{level} again")
 
 
-def read_json(path, what):
+def read_json(path):
     if not path.is_file():
         raise InputError(f"{path}: missing")
     try:
@@ -204,7 +204,7 @@ def figure(figures, name, path):
 # sign-off's figures of a level, with its IR drop limit
 def read_signoff(root, level):
     path = root / "build/signoff" / level / "report.json"
-    figures = read_json(path, "sign-off report").get("figures", {})
+    figures = read_json(path).get("figures", {})
     names = ("power_mw", "clock_power_mw", "macro_power_mw", "leakage_power_mw", "workload_ns")
     result = {name: figure(figures, name, path) for name in names}
     limits = root / "signoff" / f"{level}.limits.toml"
@@ -266,7 +266,7 @@ def read_straps(path, net):
 
 def read_chains(root, level):
     path = root / "build" / level / "reports" / "placed.json"
-    chains = read_json(path, "placement report").get("chains")
+    chains = read_json(path).get("chains")
     if not isinstance(chains, list) or not chains:
         raise InputError(f"{path}: no chains")
     result = {}
