@@ -15,9 +15,11 @@ ECO_HALO ?= 5
 ECO_ROUTE_ITERATIONS ?= 64
 ECO_SIZE_CELLS ?= sg13g2_buf_16
 
-# Antenna repair in the ECO was tried at the partition only (run 18).
+# Antenna repair after the ECO's route, in rounds until no antenna net is
+# left. At the top, run 35's round rerouted 68 nets and left one of them
+# (a calibration net of 285 against a ratio of 200) with none to mend it.
 ECO_ANTENNA_ROUNDS.link_partition ?= 3
-ECO_ANTENNA_ROUNDS.sesheke_laf ?= 0
+ECO_ANTENNA_ROUNDS.sesheke_laf ?= 3
 ECO_REPAIRS.link_partition ?= electrical setup hold
 ECO_REPAIRS.sesheke_laf ?= electrical setup hold
 
@@ -50,7 +52,7 @@ eco_orfs = $(call orfs,$(1),finish) WORK_HOME=$(ECO_WORK.$(1)) FLOW_VARIANT=eco 
 
 define eco_rules
 $(BUILD)/$(1)/keys/eco.key: $(BUILD)/$(1)/keys/final.key FORCE
-	$$(call write_key,$$< $$(FLOW)/lib/eco.tcl $$(FLOW)/eco.mk $$(LAF_ROOT)/signoff/$(1).toml,eco $$(ECO_REPAIRS.$(1)))
+	$$(call write_key,$$< $$(FLOW)/lib/eco.tcl $$(FLOW)/lib/eco_compare.py $$(FLOW)/eco.mk $$(LAF_ROOT)/signoff/$(1).toml,eco $$(ECO_REPAIRS.$(1)))
 
 # A failed round stops nothing: the routed layout stands, and eco.status
 # carries the failure into the table of make signoff. Where the round changed
@@ -135,58 +137,30 @@ endef
 
 # check round: sign-off's extraction and timing of the result
 eco_check = $(call eco_signoff,$(1),$(ECO_OUTPUT.$(1)),$(ECO_WORK.$(1))/check,parasitics$(comma)slack$(comma)electrical$(comma)routing$(comma)antenna,$(ECO_WORK.$(1))/times.txt) && \
-	$(PYTHON) -c "$$ECO_COMPARE" $(ECO_WORK.$(1))/round/figures.txt $(ECO_WORK.$(1))/check/signoff/report.json \
+	$(PYTHON) $(FLOW)/lib/eco_compare.py $(ECO_WORK.$(1))/round/figures.txt $(ECO_WORK.$(1))/check/signoff/report.json \
 		$(ECO_AGREEMENT) $(ECO_WORK.$(1))/round/route.txt | tee $(ECO_WORK.$(1))/check/agreement.txt; test $${PIPESTATUS[0]} -eq 0
 
 comma := ,
 
-# Compares the slack that the ECO predicted from sign-off's extraction of its
-# input with sign-off's figure of the result, corner by corner, and fails
-# beyond the agreement, on any check that sign-off fails, or on a route that
-# the router left with markers.
-define ECO_COMPARE_SCRIPT
-import json, sys
-lines = {line.split()[0]: line.split()[1:] for line in open(sys.argv[1])}
-if "predicted" not in lines:
-    sys.exit("no predicted figures in " + sys.argv[1])
-ours = dict(zip(lines["predicted"][::2], lines["predicted"][1::2]))
-figures = json.load(open(sys.argv[2]))["figures"]
-limit = float(sys.argv[3])
-worst = 0.0
-for corner, role in (("slow", "slow"), ("fast", "fast")):
-    for kind in ("setup", "hold"):
-        keys = [key for key in figures if key.startswith(kind + "_slack_func_" + role) and key.endswith("_ns")]
-        if len(keys) != 1:
-            sys.exit(f"no sign-off figure for {kind} at the {role} corner")
-        theirs = figures[keys[0]]
-        error = float(ours[f"{kind}_{corner}"]) - theirs
-        worst = max(worst, abs(error))
-        print(f"{kind} {corner}: eco {float(ours[kind + '_' + corner]):+.3f} ns, sign-off {theirs:+.3f} ns, error {error * 1000:+.0f} ps")
-print(f"largest error {worst * 1000:.0f} ps, allowed {limit * 1000:.0f} ps")
-failed = []
-mended = int(ours["slew"]) + int(ours["capacitance"]) == 0
-for name, check in json.load(open(sys.argv[2]))["checks"].items():
-    for item in check["items"]:
-        if item["status"] != "fail":
-            continue
-        # a pending row must not hide a limit that the ECO meant to meet
-        if mended and item["name"].split("/")[0] in ("slew", "capacitance"):
-            failed.append(f"{name} {item['name']}: {item['text']}")
-        elif item.get("pending") or item["name"].startswith("pending/"):
-            print(f"open, {name} {item['name']}: {item['text']}")
-        else:
-            failed.append(f"{name} {item['name']}")
-if failed:
-    print("failed at sign-off: " + ", ".join(failed))
-# every route of the round ends with no marker of the router's own
-routes = [line.split() for line in open(sys.argv[4])]
-if not routes:
-    sys.exit("no route recorded in " + sys.argv[4])
-unclean = [f"{route[0]} route: {route[2]} markers" for route in routes if route[1] != "markers" or route[2] != "0"]
-if unclean:
-    print("router not clean: " + ", ".join(unclean))
-sys.exit(1 if worst > limit or failed or unclean else 0)
-endef
-export ECO_COMPARE = $(ECO_COMPARE_SCRIPT)
-
 $(foreach level,link_partition sesheke_laf,$(eval $(call eco_rules,$(level))))
+
+# Each line of the cases' expect file names a round's figures, sign-off's
+# report and the routes, the exit status that the comparison must end with,
+# and a text that it must print.
+ECO_CASES = tests/cases/eco_compare
+
+.PHONY: eco-compare-cases
+eco-compare-cases:
+	@failed=0; \
+	while read -r figures report routes status text; do \
+		output=$$(cd $(ECO_CASES) && $(PYTHON) $(FLOW)/lib/eco_compare.py $$figures $$report 0.050 $$routes 2>&1); \
+		got=$$?; \
+		if [ $$got -eq $$status ] && grep -qF -- "$$text" <<< "$$output"; then \
+			echo "pass  $$figures $$report $$routes: exit $$got, $$text"; \
+		else \
+			echo "FAIL  $$figures $$report $$routes: exit $$got, expected $$status and '$$text', got:"; \
+			sed 's/^/      /' <<< "$$output"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(ECO_CASES)/expect; \
+	test $$failed -eq 0

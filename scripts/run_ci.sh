@@ -69,6 +69,7 @@ run sta_cases make flat-timing-cases clock-report-cases
 run clock_slew_cases make clock-slew-cases
 run antenna_cases make antenna-strict-cases
 run handoff_cases make handoff-cases
+run eco_compare_cases make eco-compare-cases
 run mutant_proofs make mutant-proofs
 run early_link_partition make early-link_partition
 verdict early_link_partition
