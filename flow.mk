@@ -37,6 +37,12 @@ report = rm -f $(BUILD)/$(1)/reports/$(2).json && mkdir -p $(BUILD)/$(1)/reports
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DB=$(call ORFS_RESULTS,$(1))/$(2) \
 	PICTURE_PNG=$(BUILD)/$(1)/reports/$(3).png openroad -exit -no_init $(FLOW)/lib/picture.tcl > /dev/null
 
+# the top's strip, placed and under the global routes' congestion
+strip_picture = QT_QPA_PLATFORM=offscreen LAF_ROOT=$(LAF_ROOT) PICTURE_VIEW=$(2) \
+	PICTURE_DB=$(call ORFS_RESULTS,sesheke_laf)/$(1) PICTURE_PNG=$(BUILD)/sesheke_laf/reports/strip_$(2).png \
+	openroad -gui -exit -no_init $(FLOW)/lib/strip_picture.tcl > $(BUILD)/sesheke_laf/reports/strip_$(2).log 2>&1 \
+	|| { tail -5 $(BUILD)/sesheke_laf/reports/strip_$(2).log; exit 1; }
+
 SLOW_CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -74,7 +80,7 @@ $(BUILD)/$(1)/keys/floorplan.key: $(BUILD)/$(1)/synth.done $(BUILD)/$(1)/outline
 		$$(addprefix $$(FLOW)/$(1)/,$$(FLOORPLAN_SCRIPTS)),floorplan $$(TOOLS_VERSION))
 
 $(BUILD)/$(1)/keys/globalplace.key: $(BUILD)/$(1)/keys/floorplan.key FORCE
-	$$(call write_key,$$< $$(FLOW)/$(1)/place.tcl,globalplace)
+	$$(call write_key,$$< $$(sort $$(wildcard $$(FLOW)/$(1)/place*.tcl)),globalplace)
 
 $(BUILD)/$(1)/keys/place.key: $(BUILD)/$(1)/keys/globalplace.key FORCE
 	$$(call write_key,$$< $$(FLOW)/lib/place_repair.tcl,place)
@@ -136,6 +142,11 @@ TOP_VIEWS ?= $(PARTITION_VIEWS)
 SYNTH_INPUTS.sesheke_laf = $(firstword $(TOP_VIEWS))
 ORFS_VARS.sesheke_laf = PARTITION_VIEWS=$(basename $(firstword $(TOP_VIEWS)))
 $(eval $(call level_rules,sesheke_laf,$(PARTITION_STUB) $(SYNTH_INPUTS.sesheke_laf),$(firstword $(TOP_VIEWS)),$(TOP_VIEWS)))
+
+.PHONY: strip-pictures
+strip-pictures: $(BUILD)/sesheke_laf/globalroute.done
+	$(call strip_picture,3_place.odb,placed)
+	$(call strip_picture,5_1_grt.odb,congestion)
 
 $(PARTITION_STUB): $(RTL.link_partition)
 	mkdir -p $(dir $@)

@@ -18,10 +18,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+# how the strip's rows lie, band or spread (rows.tcl)
+export STRIP_ROWS = spread
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.64
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_spread.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 # Repeaters every millimetre at most, since the strip's register nets run
 # up to 4 mm (flow/lib/setup.tcl). Those that land over a partition are

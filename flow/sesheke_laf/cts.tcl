@@ -45,6 +45,20 @@ proc add_trunk_buffer {name x y source} {
   return $output
 }
 
+# clock nets ahead of the tree
+# Only the global router types the clock nets, and with no routability pass
+# in global placement it has not run yet. The ports' nets and the clock
+# gates' outputs are the whole clock network before the tree.
+foreach name {core_clk hclk} {
+  [[[laf_block] findBTerm $name] getNet] setSigType CLOCK
+}
+foreach inst [[laf_block] getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    [$gated getNet] setSigType CLOCK
+  }
+}
+
 set port [[laf_block] findBTerm core_clk]
 set port_net [$port getNet]
 set sinks [$port_net getITerms]

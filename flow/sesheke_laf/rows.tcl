@@ -21,3 +21,97 @@ foreach row [[laf_block] getRows] {
     odb::dbRow_create [laf_block] $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
   }
 }
+
+# top logic by unit
+array set unit_area {}
+foreach inst [[laf_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set name [$inst getName]
+  set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "glue"}]
+  if {![info exists unit_area($unit)]} {
+    set unit_area($unit) 0.0
+  }
+  set unit_area($unit) [expr {$unit_area($unit) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set logic_area 0.0
+foreach unit [lsort [array names unit_area]] {
+  set area $unit_area($unit)
+  set logic_area [expr {$logic_area + $area}]
+  puts [format "strip unit %-14s %10.1f um2" $unit $area]
+}
+
+# The strip keeps rows for the top logic at the specification's starting
+# utilization, and the rows that are left out become routing channels. The
+# map assembler and the calibration engine, nearly all of the logic, serve
+# every link, so their cells spread over the whole width between the
+# partitions' pin bands and the map pins, and their wiring runs mostly along
+# the strip on the two horizontal layers. STRIP_ROWS chooses how the kept
+# rows lie:
+#   band    one band against the partitions' pin bands, where the inputs'
+#           antenna cells must sit; the map's outputs cross the rowless rows
+#           above it to their pins (run 34: the band's wiring overflowed into
+#           those rows and the register bus lost 0.3 ns to detours)
+#   spread  rows spread evenly over the strip's height, so that each rowless
+#           row is a horizontal channel beside the cells that use it; the
+#           bottom row stays against the pin bands for the antenna cells and
+#           the top row under the map pins for their buffers (run 35)
+# Rows shorter than half the strip's width, in the channels between the
+# partitions and beside the keep-out, are kept whole in both forms.
+set strip_utilization 0.56
+set form $::env(STRIP_ROWS)
+if {$form ni {band spread}} {
+  utl::error FLW 970 "STRIP_ROWS is '$form', not band or spread"
+}
+set levels [dict create]
+foreach row [[laf_block] getRows] {
+  lassign [rect_microns [$row getBBox]] x0 y0 x1 y1
+  if {$y0 >= $row_top} {
+    dict lappend levels $y0 $row
+  }
+}
+set kept_area 0.0
+set full_levels {}
+set level_area 0.0
+foreach y0 [lsort -real [dict keys $levels]] {
+  set width 0.0
+  foreach row [dict get $levels $y0] {
+    lassign [rect_microns [$row getBBox]] x0 - x1 y1
+    set width [expr {$width + $x1 - $x0}]
+  }
+  if {$width < ($keepout_x0 - $die_x0) / 2} {
+    set kept_area [expr {$kept_area + $width * ($y1 - $y0)}]
+  } else {
+    lappend full_levels $y0
+    set level_area [expr {$width * ($y1 - $y0)}]
+  }
+}
+set count [llength $full_levels]
+if {$count < 2 || $level_area <= 0} {
+  utl::error FLW 971 "the strip has $count full rows"
+}
+set needed [expr {int(ceil(($logic_area / $strip_utilization - $kept_area) / $level_area))}]
+if {$needed < 2 || $needed > $count} {
+  utl::error FLW 972 "the strip needs $needed of its $count full rows"
+}
+set kept {}
+for {set index 0} {$index < $needed} {incr index} {
+  if {$form eq "band"} {
+    lappend kept $index
+  } else {
+    lappend kept [expr {round($index * ($count - 1) / double($needed - 1))}]
+  }
+}
+for {set index 0} {$index < $count} {incr index} {
+  if {$index in $kept} {
+    set kept_area [expr {$kept_area + $level_area}]
+  } else {
+    foreach row [dict get $levels [lindex $full_levels $index]] {
+      odb::dbRow_destroy $row
+    }
+  }
+}
+puts [format "strip rows (%s) %d of %d, %.0f um2 for %.0f um2 of logic (%.1f%%)" \
+  $form $needed $count $kept_area $logic_area [expr {100.0 * $logic_area / $kept_area}]]
