@@ -5,7 +5,9 @@ The plan was read against the requirements before design work, by readers
 who had no part in it and worked concrete cases through it. Each finding
 below was shown with a failing case. The plan and the specification carry
 every fix. A second reading of the plan found R12 to R16, which are handled
-the same way. Run 32 is the sign-off of release 1.1, and in a row that
+the same way. R17 to R23 come from a reading of the top floorplan as
+changed for the strip's starting utilization (runs 34 and 35), by a reader
+who had no part in that change. Run 32 is the sign-off of release 1.1, and in a row that
 names it, the bench runs and checks that the row names passed in that run.
 
 =====  ========  ==============================================  ==============================================  ==========================================
@@ -37,8 +39,8 @@ R7     medium    The column west of the SRAMs cannot hold the    The column hold
                  unpacking and output registers at 52%.          registers. Packing and unpacking form a band    in runs/; run 32
                                                                  south of the SRAM pair.
 R8     medium    Utilization over the core less macros counts    Utilization is measured over the area that      floorplan check and its bad case with
-                 the keep-out, so a strip at 61% reads 49%.      can take cells, and the strip on its own.       the keep-out counted; the strip's 56% is
-                                                                                                                 open, 33.7% in run 32
+                 the keep-out, so a strip at 61% reads 49%.      can take cells, and the strip on its own.       the keep-out counted; the strip at 54.9%
+                                                                                                                 in run 35 (33.7% in run 32)
 R9     low       At phase 3 a frame's last sample falls in the   Each frame is tagged with the crossing of its   bench run ``phases``; run 32
                  next cycle, so a tag from the sampling cycle    last sample at the pins (see R12 for drift).
                  is one crossing early.
@@ -64,4 +66,30 @@ R15    high      An early strobe skips write slots, and old      A re-phase rest
 R16    high      Real hits 101010 equal a loopback pattern       The loopback frame has marker 0 (0x15), which   bench run ``stuck`` (hits 101010 with
                  with marker 1, so they vanish from the map and  no data frame can form.                         marker 1 pass); bench run ``calibration``; run 32
                  upset the calibration.
+R17    medium    A top cell that global placement leaves over a  The placement script moves every cell below     run 35's placement log (no cell left
+                 partition, at y 600, is nearer the south rows   the strip without a sample port on its nets,    below the strip); run 34 (one cell
+                 than the strip, so the legalizer puts it        whether over a partition, in a channel or in    moved); floorplan check of run 35
+                 there. The plan named only cells south of the   the south rows, to the strip's nearest edge.
+                 partitions.                                     The plan now says so.
+R18    medium    Cells moved after stitching, port buffering     The move runs right after global placement,     run 35 (scan-shift and floorplan
+                 and repair leave chains and repeaters sized     ahead of stitching, buffering and repair, in    check of the chains after the move)
+                 for a wire of 1,470 that no longer exists.      the same script. The plan now says so.
+R19    medium    Counting the keep-out's W/5 x H/10 off the      Strip utilization is the cell area at           floorplan check (strip rule) and its
+                 strip gives 92.6%, and counting the south       floorplan over the strip's rows, above the      bad cases; run 35 (54.9% of 407,280)
+                 rows, which are open at floorplan, 46.3%.       partitions and west of the keep-out; neither
+                                                                 the keep-out nor the south rows enter it, as
+                                                                 the check computes it.
+R20    low       One row is 2.1 points, so rounding the row      ``rows.tcl`` stops the floorplan (FLW-0973)     run 35; ``rows.tcl`` on run 35's
+                 count up gives 53.9% for logic of 219,700       when the kept rows miss 56% by more than 2      floorplan with 3,800 um2 less logic
+                 um2, which fails the check after placement.     points, so such a netlist fails at once.        stops with FLW-0973 at 54.0%
+R21    low       770 north pins need 3,999 at a pitch of 5.2,    None in the layout. The pins are spread         floorplan check (map pins) of run 35
+                 over a span of 3,966.                           evenly, 5.15 apart on average, and the plan
+                                                                 now says so.
+R22    low       The Outline's equation gives five south rows    None in the layout. The plan now states the     floorplan check (keep-out clearance
+                 and 18.90 of clearance, but the partitions      built figures: 24.12 in the south, 13.68 of     13.68) of run 35
+                 are raised 5.22, which leaves 13.68 and a       clearance, and 10% in the south rows.
+                 south of 24.12 at 10%, not 13%.
+R23    low       If rows are cut before scan replacement, the    ``rows.tcl`` runs after scan replacement and    run 35 (2,333 scan flip-flops at
+                 count is 33,829 um2 short and the strip ends    the tie split, and reads the same cell area     floorplan, 223,563 um2 in both)
+                 at 64.4%.                                       as the floorplan check. The plan now says so.
 =====  ========  ==============================================  ==============================================  ==========================================

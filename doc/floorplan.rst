@@ -166,12 +166,16 @@ keep-out W/5 x H/10                        997.92 x 166.32
 =========================================  ===================
 
 The partitions are placed R0, in link order, centred on the core, at 32.16,
-1270.56, 2508.96 and 3747.36, with their lower edge at 31.68, so that their
-north edge lies on the 7.2 um gcell grid (run 16). The channels
-and the margins beside the row are placement blockages, so the partitions'
-neighbours take no cells there and utilization does not count them. The four south rows take 768 port buffers
-and as many antenna cells, about 9,800 um2 over 4 x 4,979 of row, so they run
-at 13%.
+1270.56, 2508.96 and 3747.36. Their lower edge is raised from 26.46 to
+31.68, so that their north edge (1483.20) lies on the 7.2 um gcell grid
+(run 16). As built, the south therefore holds five free rows and a halo
+row that keeps only pieces beside the partitions (24.12 in all), and the
+clearance below the keep-out is 13.68 rather than the 18.90 of the
+equation. The channels and the margins beside the row are placement
+blockages, so the partitions' neighbours take no cells there and
+utilization does not count them. The south rows take the 768 sample port
+buffers and as many antenna cells, 9,754 um2 over 94,635 um2 of rows, so
+they run at 10% (run 35, global route).
 
 Keep-out and band
 ~~~~~~~~~~~~~~~~~
@@ -182,8 +186,10 @@ fixes W, the clearance cannot be chosen on its own:
 
     k = 0.9H - (m + s + 1.2P) = 0.9c + 0.6e - m - s
 
-so each extra 10 of clearance costs 33 of width. With five rows (18.90) the
-channel under the keep-out carries only wires that pass the east partition.
+so each extra 10 of clearance costs 33 of width. The equation's five rows
+(18.90) shrink to 13.68 once the partitions are raised to the gcell grid,
+and the channel under the keep-out then carries only wires that pass the
+east partition.
 
 ``u_part3`` starts at 3747.36 and the keep-out at 0.8W = 3991.68. Its pin band
 runs from the core edge (5.28 into the partition) for b, and its frames must
@@ -197,17 +203,94 @@ scan pins in this band, so all four bands lie west of the keep-out.
 Strip
 ~~~~~
 
-The strip runs from the partitions' north edge (1477.98) to the core's north
-edge (1655.64), 178 tall, over 3,986 west of the keep-out, 693,583 um2 of rows
-in all. The rows in the clearance stop at the keep-out's west edge: there a
-rail could reach no TopMetal1 strap between the partition's straps and the
-keep-out (``PDN-0179``). The top logic is 223,124 um2 at floorplan, so the
-strip runs at 32%. The strip's height is set by the keep-out and the
-clearance, not by the logic, so 56% is a ceiling here: the top logic could
-grow to 388,000 um2 before H and W must grow. The AHB slave, the crossing
-timer and the calibration control sit at the strip's west end, by their
-pins, and the map assembler and the arrival registers run above their
-partitions.
+The strip is the core above the partitions' north edge, west of the
+keep-out. Rows in the clearance stop at the keep-out's west edge, because a
+rail there could reach no TopMetal1 strap between the partition's straps and
+the keep-out (``PDN-0179``). Above the partitions' halo row, which keeps
+only short pieces over the channels and margins, the strip has 44 rows of
+3,986.40 from 1489.32 to the core's north edge at 1655.64.
+
+Only part of the strip gets rows. ``rows.tcl`` runs after scan
+replacement and the split of the tie cells, and before any buffering, so
+it reads the same cell area as the floorplan check. It sums that area by
+unit (the first level of each instance name) and keeps as many full rows as
+the area needs at the starting utilization of 56%, rounded up and counting
+the short pieces as kept. The rest of the strip has no rows and is left to
+routing. Strip utilization is that cell area over the strip's rows, which
+lie above the partitions' north edge and west of the keep-out, so neither
+the keep-out nor the south rows enter it. One row is 15,069 um2, 2.1
+points of utilization at this size, so rounding up can land as low as
+53.9%. ``rows.tcl`` therefore stops the floorplan (``FLW-0973``) when the
+kept rows miss 56% by more than the check's 2 points. In run 35:
+
+==========================  ===============
+unit                        cell area (um2)
+==========================  ===============
+u_map (map assembler)       110,250.2
+u_cal (calibration)         92,737.6
+u_regs (register block)     10,235.0
+u_ahb (AHB slave)           8,583.9
+u_timer (crossing timer)    1,378.9
+u_core_reset, u_hclk_reset  348.4
+other top cells             29.0
+total                       223,563.2
+==========================  ===============
+
+which keeps 27 of the 44 full rows, 407,280 um2 of rows, so
+the strip runs at 54.9% at floorplan.
+
+Where the kept rows lie follows from the data flow. The map assembler and
+the calibration engine hold nearly all of the top logic and serve every
+link, so their cells spread over the whole width of the strip, between the
+partitions' pin bands and the map pins on the north edge, and their wiring
+runs along the strip on the horizontal layers (Metal3 and Metal5). The
+kept rows are therefore spread evenly over the strip's height. The lowest
+row stays against the pin bands, where the antenna cells of the
+partitions' inputs sit, and the highest under the map pins, where their
+buffers sit. Each row left out is a horizontal channel beside the cells
+that use it. Placement then decides where each unit sits. In run 35 the
+AHB slave and its reset synchronizer sit at the west end by their pins,
+while the register block and the crossing timer spread east along the
+strip towards the partitions that their buses reach (mean x 1,347 and
+1,591), and the core reset synchronizer sits beside ``u_part3``'s pin band.
+A single band of rows against the pin bands was tried first (run 34). Its
+cells packed the band, its wiring crowded the rowless strip just above
+it, and the register bus's read-back from ``u_part3`` became the worst
+path.
+
+===================================  ==============  ==============  ==============  ==============
+figure at global route               run 32          run 22          run 34          run 35
+===================================  ==============  ==============  ==============  ==============
+rows                                 whole strip     ends and north  one band        spread
+                                                     rows
+strip utilization at floorplan       33.7%           55.4%           54.9%           54.9%
+setup, slow (ns)                     +0.228          +0.112          +0.152          +0.160
+hold, fast (ns)                      +0.065          +0.043          +0.071          +0.081
+wire length (um)                     2,462,277       2,766,765       2,795,565       2,651,896
+Metal3 / Metal5 use                  42.6% / 36.3%   48.2% / 41.3%   47.5% / 37.7%   48.1% / 36.6%
+hold buffers, tree / global route    98 / 2          715 / -         526 / 171       152 / 5
+register clock arrival, slow (ns)    4.916           -               5.730           5.053
+===================================  ==============  ==============  ==============  ==============
+
+Run 22 was built on run 20's partition views, the others on run 32's
+partition. The pictures of each strip, placed and under the global
+router's congestion, are in runs/ with each run's record.
+
+Global placement spreads what the kept rows cannot hold at the target
+density into any free row, and the free rows south of the partitions lie
+up to 1,450 from the rest of the logic. While cells are spread, a partial
+blockage holds those rows to 20%, which leaves them to the sample port
+buffers (``place_spread.tcl``). Right after global placement, before the
+chains are stitched and before any port buffering or repair, the
+placement script moves every cell that global placement left in the
+keep-out, or anywhere below the strip (over a partition, in a channel or
+in the south rows) without a sample port on its nets, to the nearest edge
+of the strip's rows. It then removes the blockage, since the legalizer
+reads a partial blockage as a hard one. Run 34 moved one cell and run 35
+none. The routability pass of global placement is off at the top,
+because it inflated the map's cells over the partitions and spilled them
+into the south rows. The clock nets are then typed as clock by the tree
+script, since no global route has run before the tree.
 
 Pins
 ~~~~
@@ -218,9 +301,11 @@ ports                                                    edge    placement
 ``phy_sample``                                           south   straight below the partition pin that
                                                                  takes the bit, Metal2
 ``map_strobe``, ``cal_trigger``, then per link 6         north   core west edge to 20 short of the
-``map_bits`` and 2 ``map_status``                                keep-out, Metal2 and Metal4, pitch 5.2
+``map_bits`` and 2 ``map_status``                                keep-out, Metal2 and Metal4, 770 pins
+                                                                 spread evenly (4.80 and 5.28 apart on
+                                                                 the site grid, 5.15 on average)
 ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,   west    beside the strip, Metal3 and Metal5,
-``core_clk``, ``core_rst_n``, ``bx_strobe``,                     pitch 1.1
+``core_clk``, ``core_rst_n``, ``bx_strobe``,                     154 pins at a pitch of 1.1
 ``cal_start``, ``hclk``, ``hresetn``, AHB
 ``VDD``, ``VSS``                                         face    the TopMetal2 straps
 =======================================================  ======  =========================================
@@ -389,8 +474,9 @@ synthesis          hierarchical (module names kept), ABC area script (which
 floorplan          outline from ``outline.py``, tracks at 0.48 x 0.42 on
                    Metal1 to Metal5, pins, macros, halos, blockages, scan
                    replacement, power grid
-placement          timing-driven and routability-driven global placement at
-                   a target density of 0.60 (partition) and 0.62 (top), chain
+placement          timing-driven global placement at a target density of 0.60
+                   with the routability pass (partition) and of 0.64
+                   without it (top, see `Strip`_), chain
                    stitching, port buffers, design repair, detailed
                    placement, then setup repair with the placement margin of
                    the technology set-up and a second legalization
@@ -406,8 +492,8 @@ global route       layer reserves of the level's own, the top's antenna
 detailed route     different nets' cuts on Via1 to Via4 held 0.23 apart,
                    antenna repair after routing at the top, fill cells
 ECO                on the routed layout with sign-off's extraction, repair of
-                   slew, capacitance, fanout, setup and hold, and of
-                   antennas in the partition, wherever that extraction
+                   slew, capacitance, fanout, setup and hold, then up to
+                   three rounds of antenna repair, wherever that extraction
                    shows a miss, and a layout without one passes unchanged
 =================  ==========================================================
 
@@ -638,7 +724,7 @@ off as W/5 x H/10 whether it is blocked or not.
 rule                                   bound
 =====================================  ==============================================
 partition utilization at floorplan     52% within 2 points
-top strip utilization at floorplan     at most 56%, with 2 points of tolerance
+top strip utilization at floorplan     56% within 2 points
 SRAMs                                  two, R0 above MX, east edges within a site
                                        and the upper north edge within a row of the
                                        core, channel 30 to 60

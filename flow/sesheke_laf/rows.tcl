@@ -113,5 +113,11 @@ for {set index 0} {$index < $count} {incr index} {
     }
   }
 }
+set utilization [expr {$logic_area / $kept_area}]
 puts [format "strip rows (%s) %d of %d, %.0f um2 for %.0f um2 of logic (%.1f%%)" \
-  $form $needed $count $kept_area $logic_area [expr {100.0 * $logic_area / $kept_area}]]
+  $form $needed $count $kept_area $logic_area [expr {100.0 * $utilization}]]
+
+# one row is about 2 points here, so rounding up can miss the target
+if {abs($utilization - $strip_utilization) > 0.02} {
+  utl::error FLW 973 [format "strip at %.1f%%, not 56%% within 2 points" [expr {100.0 * $utilization}]]
+}
