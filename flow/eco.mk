@@ -153,7 +153,8 @@ ECO_CASES = tests/cases/eco_compare
 eco-compare-cases:
 	@failed=0; \
 	while read -r figures report routes status text; do \
-		output=$$(cd $(ECO_CASES) && $(PYTHON) $(FLOW)/lib/eco_compare.py $$figures $$report 0.050 $$routes 2>&1); \
+		output=$$($(PYTHON) $(FLOW)/lib/eco_compare.py $(ECO_CASES)/$$figures $(ECO_CASES)/$$report 0.050 \
+			$(ECO_CASES)/$$routes 2>&1); \
 		got=$$?; \
 		if [ $$got -eq $$status ] && grep -qF -- "$$text" <<< "$$output"; then \
 			echo "pass  $$figures $$report $$routes: exit $$got, $$text"; \
