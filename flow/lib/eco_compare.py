@@ -1,30 +1,18 @@
-"""Judge one ECO round against sign-off's figures of its result.
-
-Compares the slack that the ECO predicted from sign-off's extraction of its
-input with sign-off's figure of the result, corner by corner, and fails
-beyond the agreement, on any check that sign-off fails, or on a route that
-the router left with markers.
-
-Setup at the fast corner is printed and not judged. The ECO's session loads
-both corners, and the constraints' port budgets then take their reference
-register over both corners at once, while sign-off takes it at each corner
-alone. On run 35's top the two readings of fast setup stood 96 ps apart
-with nothing in the layout changed between them. Setup binds only at the
-slow corner, where both take the same reference, and sign-off judges the
-fast corner's setup in full.
-
-usage: eco_compare.py FIGURES REPORT_JSON AGREEMENT_NS ROUTES
-"""
+"""usage: eco_compare.py FIGURES REPORT_JSON AGREEMENT_NS ROUTES"""
 import json
 import sys
 
+# Setup at the fast corner is shown and not judged. The ECO's session loads
+# both corners, so the port budgets take their reference register over both,
+# where sign-off takes it at each corner alone; on run 35's top the two
+# readings stood 96 ps apart on the same layout.
 JUDGED = (("setup", "slow"), ("hold", "slow"), ("hold", "fast"))
 SHOWN = (("setup", "fast"),)
 
 
 def main():
     if len(sys.argv) != 5:
-        sys.exit(__doc__.strip().splitlines()[-1])
+        sys.exit(__doc__)
     figures_path, report_path, limit_text, routes_path = sys.argv[1:]
     lines = {}
     for line in open(figures_path):

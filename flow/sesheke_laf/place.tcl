@@ -2,9 +2,9 @@ source $::env(LAF_ROOT)/flow/lib/scan.tcl
 
 # Global placement holds the keep-out, the channels and the south rows to
 # its target density only, so under pressure it leaves cells there, up to
-# 1,000 um from the band and out of the legalizer's reach (DPL-0036). They
-# go back to the band's nearest edge, since the south rows are for the
-# sample ports' buffers alone.
+# 1,000 um from the strip and out of the legalizer's reach (DPL-0036). They
+# go back to the strip's nearest edge before the chains are stitched, since
+# the south rows are for the sample ports' buffers alone.
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set keepout_x0 [expr {$die_x1 - ($die_x1 - $die_x0) / 5.0}]
@@ -41,7 +41,7 @@ foreach inst [[laf_block] getInsts] {
     incr moved
   }
 }
-puts "$moved cells moved from the keep-out and the south rows to the band"
+puts "$moved cells moved from the keep-out and from below the strip to the strip"
 
 # three chains on core_clk and one on hclk, so no chain changes clock
 set index 16

@@ -43,23 +43,12 @@ foreach unit [lsort [array names unit_area]] {
   puts [format "strip unit %-14s %10.1f um2" $unit $area]
 }
 
-# The strip keeps rows for the top logic at the specification's starting
-# utilization, and the rows that are left out become routing channels. The
-# map assembler and the calibration engine, nearly all of the logic, serve
-# every link, so their cells spread over the whole width between the
-# partitions' pin bands and the map pins, and their wiring runs mostly along
-# the strip on the two horizontal layers. STRIP_ROWS chooses how the kept
-# rows lie:
-#   band    one band against the partitions' pin bands, where the inputs'
-#           antenna cells must sit; the map's outputs cross the rowless rows
-#           above it to their pins (run 34: the band's wiring overflowed into
-#           those rows and the register bus lost 0.3 ns to detours)
-#   spread  rows spread evenly over the strip's height, so that each rowless
-#           row is a horizontal channel beside the cells that use it; the
-#           bottom row stays against the pin bands for the antenna cells and
-#           the top row under the map pins for their buffers (run 35)
-# Rows shorter than half the strip's width, in the channels between the
-# partitions and beside the keep-out, are kept whole in both forms.
+# strip rows for the top logic at 56%
+# The rows left out are routing channels for the map's and the register
+# bus's wires, which run along the strip. STRIP_ROWS puts the kept rows in
+# one band against the pin bands (band), or evenly over the strip's height
+# with the lowest against the pin bands and the highest under the map pins
+# (spread). Short rows over the channels count as kept in both.
 set strip_utilization 0.56
 set form $::env(STRIP_ROWS)
 if {$form ni {band spread}} {
