@@ -105,6 +105,13 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
 32   top, N = 24           sign-off    +0.371    0         +0.071    -         0    306,757      r32_release_1_1.rst
 33   both levels           release     +0.489,   -         +0.080,   -         -    -            r32_release_1_1.rst
                            runs        +0.371              +0.071
+34   top, strip in one     global      +0.152    0         +0.071    0         -    -            r34_strip_attempt_2.rst
+     band                  route
+35   partition, N = 24     sign-off    +0.489    0         +0.080    -         0    906,948      r35_strip_attempt_3.rst
+35   top, strip rows       global      +0.160    0         +0.081    0         -    -            r35_strip_attempt_3.rst
+     spread                route
+35   top, strip rows       sign-off    +0.237    0         +0.075    -         0    312,579      r35_strip_attempt_3.rst
+     spread
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -139,3 +146,10 @@ checks of the top failed. Run 31 was the same for commit c0b5382, stopped
 during the partition's placement once a trial showed that its top would
 break the fanout limit. Run 32 is release 1.1, ``make -j2 signoff`` of
 commit b0e5e19, and run 33 its release runs.
+
+Runs 34 and 35 are the second and third attempts at the top strip's
+starting utilization of 56%, built on a partition of the same session that
+repeated run 32's. Run 34 kept the strip's rows in one band against the
+partitions and was judged at global route. Run 35 spread the same rows
+over the strip's height and was taken through the ECO and the sign-off
+command, in a worktree of its own.
