@@ -56,12 +56,13 @@ $(addprefix $(HANDOFF_BUILD)/$(1)/$(1),.v .pg.v .spef .abstract.lef) &: $(call h
 	HANDOFF_DB=$$< HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) RCX_RULES=$$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 		$$(call handoff_session,layout.tcl,$(HANDOFF_BUILD)/$(1)/layout.log)
 
-$(HANDOFF_BUILD)/$(1)/$(1).lef: $(HANDOFF_BUILD)/$(1)/$(1).abstract.lef $(call handoff_db,$(1)) $(HANDOFF_FLOW)/antenna.py \
-		$(HANDOFF_LEF_BLOCKS.$(1))
-	openroad -python -no_init $$(HANDOFF_FLOW)/antenna.py $(call handoff_db,$(1)) $$< $$@.new \
+# the antenna table comes with the LEF, so that the document tables can wait for it
+$(addprefix $(HANDOFF_BUILD)/$(1)/,$(1).lef antenna.txt) &: $(HANDOFF_BUILD)/$(1)/$(1).abstract.lef $(call handoff_db,$(1)) \
+		$(HANDOFF_FLOW)/antenna.py $(HANDOFF_LEF_BLOCKS.$(1))
+	openroad -python -no_init $$(HANDOFF_FLOW)/antenna.py $(call handoff_db,$(1)) $$< $(HANDOFF_BUILD)/$(1)/$(1).lef.new \
 		$(HANDOFF_BUILD)/$(1)/antenna.txt $(HANDOFF_LEF_BLOCKS.$(1)) > $(HANDOFF_BUILD)/$(1)/antenna.log 2>&1 \
 		|| { tail -20 $(HANDOFF_BUILD)/$(1)/antenna.log; exit 1; }
-	mv $$@.new $$@
+	mv $(HANDOFF_BUILD)/$(1)/$(1).lef.new $(HANDOFF_BUILD)/$(1)/$(1).lef
 
 $(HANDOFF_BUILD)/$(1)/$(1)_%.spef: $(HANDOFF_BUILD)/$(1)/$(1).spef $(HANDOFF_ROOT)/flow/lib/scale_spef.py
 	$$(PYTHON) $$(HANDOFF_ROOT)/flow/lib/scale_spef.py $$< $$(HANDOFF_SCALE.$$*) $$@
