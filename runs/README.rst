@@ -112,6 +112,9 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
      spread                route
 35   top, strip rows       sign-off    +0.237    0         +0.075    -         0    312,579      r35_strip_attempt_3.rst
      spread
+36   partition, N = 24     sign-off    +0.489    0         +0.080    -         0    906,948      r36_make_signoff.rst
+36   top, strip rows       sign-off    +0.237    0         +0.075    -         0    312,579      r36_make_signoff.rst
+     spread
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -152,4 +155,6 @@ starting utilization of 56%, built on a partition of the same session that
 repeated run 32's. Run 34 kept the strip's rows in one band against the
 partitions and was judged at global route. Run 35 spread the same rows
 over the strip's height and was taken through the ECO and the sign-off
-command, in a worktree of its own.
+command, in a worktree of its own. Run 36 is ``make -j2 signoff`` of commit 7c5269d
+from a fresh clone, with its release runs and the hand-off views, as a
+rehearsal of release 1.2.
