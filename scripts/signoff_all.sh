@@ -98,7 +98,9 @@ if [ $# -eq 1 ]; then
 fi
 
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
+# runs/signoff.csv and this table are this run's own outputs, written by the
+# level phases before this point, so they do not mark the checkout as changed
+if [ -n "$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv' ':!runs/signoff_result.rst' 2>/dev/null)" ]; then
   commit="$commit (with uncommitted changes)"
 fi
 # own checks are judged again against the pending list as it stands now
