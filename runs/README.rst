@@ -115,6 +115,13 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
 36   partition, N = 24     sign-off    +0.489    0         +0.080    -         0    906,948      r36_make_signoff.rst
 36   top, strip rows       sign-off    +0.237    0         +0.075    -         0    312,579      r36_make_signoff.rst
      spread
+37   partition, N = 24     sign-off    +0.489    0         +0.080    -         0    906,948      r37_release_1_2.rst
+37   top, strip rows       global      +0.160    0         +0.081    0         -    -            r37_release_1_2.rst
+     spread                route
+37   top, strip rows       sign-off    +0.237    0         +0.075    -         0    312,579      r37_release_1_2.rst
+     spread
+37   both levels           release     +0.489,   -         +0.080,   -         -    -            r37_release_1_2.rst
+                           runs        +0.237              +0.075
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -157,4 +164,7 @@ partitions and was judged at global route. Run 35 spread the same rows
 over the strip's height and was taken through the ECO and the sign-off
 command, in a worktree of its own. Run 36 is ``make -j2 signoff`` of commit 7c5269d
 from a fresh clone, with its release runs and the hand-off views, as a
-rehearsal of release 1.2.
+rehearsal of release 1.2. Run 37 is release 1.2, ``make -j2 signoff`` of commit
+6605649 from a fresh clone started at the beginning of a session, with its
+release runs, the hand-off views and the documents' tables built from its
+layouts.

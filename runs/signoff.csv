@@ -14,17 +14,17 @@ link_partition,synth_cells,48172
 link_partition,timed_endpoints,42187
 link_partition,wire_length_um,2.40285e+06
 sesheke_laf,bench_cycles_per_map,4
-sesheke_laf,cell_area_um2,306757
+sesheke_laf,cell_area_um2,312579
 sesheke_laf,core_area_um2,8.20586e+06
 sesheke_laf,die_area_um2,8.2987e+06
-sesheke_laf,excepted_endpoints,5110
+sesheke_laf,excepted_endpoints,5102
 sesheke_laf,exceptions,10
-sesheke_laf,hold_slack_ns,0.071047
+sesheke_laf,hold_slack_ns,0.074506
 sesheke_laf,max_delays_ns,27.1
 sesheke_laf,multicycles,3
 sesheke_laf,period_ns,7.352
-sesheke_laf,power_mw,269.305
-sesheke_laf,setup_slack_ns,0.371363
+sesheke_laf,power_mw,269.263
+sesheke_laf,setup_slack_ns,0.237401
 sesheke_laf,synth_cells,11711
-sesheke_laf,timed_endpoints,17506
-sesheke_laf,wire_length_um,2.12069e+06
+sesheke_laf,timed_endpoints,17502
+sesheke_laf,wire_length_um,2.27759e+06

@@ -3,7 +3,7 @@ Result of make signoff
 
 Written by scripts/signoff_all.sh (make signoff); do not edit.
 
-Commit b0e5e19 (with uncommitted changes), 2026-12-25 21:40 UTC. Logs in build/signoff_all.
+Commit 6605649 (with uncommitted changes), 2026-12-26 11:26 UTC. Logs in build/signoff_all.
 
 =================================  ================================================
 step                               result
@@ -29,5 +29,5 @@ stage-margins-sesheke_laf          pass
 scan-shift-sesheke_laf             pass
 xcheck-sesheke_laf                 pass
 antenna-strict-sesheke_laf         pass
-check-sesheke_laf                  fail, pending
+check-sesheke_laf                  pass
 =================================  ================================================
