@@ -150,7 +150,8 @@ Both are rounded down to 0.1 ns. They hold in the functional mode.
 In the shift mode the pin reaches every register through the bypass of
 ``reset_sync``, and with it the whole reset tree. Inside a partition that
 path arrived at 5.5 ns at the slow corner in run 10 (runs, record 11), and
-at 5.34 ns in run 32's sign-off, counted as the constraints count it from
+at 5.34 ns in run 32's sign-off (run 37's partition repeats run 32's
+sign-off figures), counted as the constraints count it from
 the clock edge at the mean register. The shift cycle is 40 ns, so the bound
 there is half of it at the top (20 ns) and, as for the scan ports, 12.6 ns in
 a partition.
@@ -289,4 +290,4 @@ One value per layer cannot follow the spread in how much of each net runs
 beside a neighbour on the next track, which sets the rest of the error
 (run 17). The shares have not been fitted again since run 17, so these runs
 still give their origin. The implementation plan, section Correlation, gives
-the correlation that run 32 measured with them.
+the correlation that run 37 measured with them.

@@ -7,8 +7,9 @@ near the south edge of the top ``sesheke_laf``. Both levels are built with the
 installed OpenROAD flow scripts, driven from ``flow.mk`` with one configuration
 and a set of hook scripts per level in ``flow/``. Sizes are in micrometres
 unless a unit is given. The row height is 3.78 and the site width 0.48. The
-figures below are those of the RTL of release 1.1, at 24 links per partition
-(N = 24), as run 32 built it. ``flow/lib/outline.py`` recomputes the
+figures below are those of the RTL of releases 1.1 and 1.2, which is the
+same, at 24 links per partition (N = 24), as run 37 built it for release
+1.2. ``flow/lib/outline.py`` recomputes the
 outline whenever synthesis changes.
 
 Partition floorplan
@@ -129,7 +130,7 @@ use Metal2 to Metal5.
 
 The partition's share of the static drop is 1.0% (12 mV at 1.2 V). Sign-off
 feeds the grid at its TopMetal1 pins, so the drop inside the partition is
-that of the rails and vias. At the workload power of run 32, 64.7 mW, the
+that of the rails and vias. At the workload power of run 37, 64.7 mW, the
 partition draws 54 mA over 1.76 mm2, which is 0.12 mA per mm of rail. A rail
 of 0.25 ohm/um fed from both ends every 50.4 drops I r L^2 / 8, about 9 uV,
 and the via stack under each strap crossing carries under 0.1 mA. The strap
@@ -221,7 +222,8 @@ lie above the partitions' north edge and west of the keep-out, so neither
 the keep-out nor the south rows enter it. One row is 15,069 um2, 2.1
 points of utilization at this size, so rounding up can land as low as
 53.9%. ``rows.tcl`` therefore stops the floorplan (``FLW-0973``) when the
-kept rows miss 56% by more than the check's 2 points. In run 35:
+kept rows miss 56% by more than the check's 2 points. In run 35, and
+again in release 1.2 (run 37):
 
 ==========================  ===============
 unit                        cell area (um2)
@@ -273,7 +275,7 @@ register clock arrival, slow (ns)    4.916           -               5.730      
 ===================================  ==============  ==============  ==============  ==============
 
 Run 22 was built on run 20's partition views, the others on run 32's
-partition. The pictures of each strip, placed and under the global
+partition. Release 1.2 (run 37) repeats run 35's column to the last digit. The pictures of each strip, placed and under the global
 router's congestion, are in runs/ with each run's record.
 
 Global placement spreads what the kept rows cannot hold at the target
@@ -342,7 +344,7 @@ Partition tree
 ~~~~~~~~~~~~~~
 
 ``core_clk`` drives 6,862 flip-flops, 267 clock gates and the four clock pins
-of the SRAMs in each partition (run 32). With the library's fanout limit of
+of the SRAMs in each partition (run 37). With the library's fanout limit of
 8 that is five levels of buffers below the root. The clock pin drives one
 ``sg13g2_buf_16`` beside it, which drives both tree roots, so that the pin
 loads one buffer input. The 16x buffer is freed for this place alone.
@@ -372,9 +374,9 @@ Top tree
 ~~~~~~~~
 
 At the top, ``core_clk`` reaches the partitions' clock pins, which all lie
-in their bands, the top's 2,237 registers and its 26 clock gates (run 32).
-The port lies on the west edge, far from the middle of the sinks (1.9 mm in
-run 32). It drives one ``sg13g2_buf_16`` at the pin, and a trunk of 16x repeaters at
+in their bands, the top's 2,237 registers and its 26 clock gates (run 37).
+The port lies on the west edge, far from the middle of the sinks (2.0 mm in
+run 37). It drives one ``sg13g2_buf_16`` at the pin, and a trunk of 16x repeaters at
 most 700 apart takes the clock to the middle of the sinks, where the
 builder builds the tree below the last repeater. The clock gates on the
 port's net move first to the middle of their own sinks, as the builder
@@ -389,7 +391,7 @@ After the tree, ``cts_repair.tcl`` works in this order:
 step                            rule
 ==============================  ==============================================
 long leaves                     The register tree's region is a long strip
-                                (forty times wider than high in run 32), so a
+                                (32 times wider than high in run 37), so a
                                 leaf buffer can drive sinks far along it. A sink more than
                                 400 from its leaf buffer moves to the nearest
                                 leaf buffer of the same tree that has room.
@@ -439,7 +441,7 @@ The log then lists every clock pin's slew against the constraints'
 clock-path limit. Between the trunk's end and the register tree's root the
 builder leaves a chain of delay buffers, which it puts there to meet the
 clock gates' pins. ``hclk`` serves the AHB slave and its reset synchronizer
-(96 registers, run 32) at the west end, with no trunk.
+(96 registers, run 37) at the west end, with no trunk.
 
 Tree figures
 ~~~~~~~~~~~~
@@ -650,22 +652,24 @@ the routed, extracted layout. It passes when no endpoint that met the
 stage's margin misses by more than 100 ps after routing.
 
 =================================================  ===============  ===============  ===============  ===============  =======
-figure                                             run 14           run 16           run 17           run 32           target
+figure                                             run 14           run 16           run 17           run 37           target
 =================================================  ===============  ===============  ===============  ===============  =======
 partition, nets within 10%, typical                24.2% of 5,564   57.1% of 5,662   57.1%            54.7% of 5,658   90%
 partition, nets within 10%, slow and fast          22.8%, 23.9%     57.2%, 57.2%                      54.8%, 54.7%     90%
 partition, mean and spread of the error            -15.0%, 13.3%    +3.7%, 14.9%                      +3.8%, 14.6%
-top, nets within 10%, typical                      6.1% of 4,355    42.5% of 4,363   68.3% of 4,363   70.9% of 4,724   90%
-top, nets within 10%, slow and fast                5.8%, 6.3%       40.1%, 46.0%     67.1%, 65.7%     69.1%, 67.2%     90%
-top, mean and spread of the error                  26% low          -4.2%, 17.6%                      +4.5%, 19.8%
+top, nets within 10%, typical                      6.1% of 4,355    42.5% of 4,363   68.3% of 4,363   69.3% of 5,354   90%
+top, nets within 10%, slow and fast                5.8%, 6.3%       40.1%, 46.0%     67.1%, 65.7%     68.7%, 66.6%     90%
+top, mean and spread of the error                  26% low          -4.2%, 17.6%                      +4.1%, 16.6%
 partition, endpoints over 100 ps, placement and    1, 1             0, 0                              0, 0             0
 tree
 top, endpoints over 100 ps, placement and tree     62, 62           12, 12           2, 2             0, 0             0
 =================================================  ===============  ===============  ===============  ===============  =======
 
 The error is table over extraction less one, and its spread is one standard
-deviation over the nets, both at the typical corner. Runs 14, 16 and 32
-measured their own layouts. Run 17 built no layout. It measured run 16's
+deviation over the nets, both at the typical corner. Runs 14, 16 and 37
+measured their own layouts. Run 32, release 1.1, read the partition's
+column of run 37 and 70.9% of 4,724 top nets (typical), with the strip at
+33.7%: the strip at 54.9% has more long nets at the top. Run 17 built no layout. It measured run 16's
 layouts again with the top's own table and with the constraints that give
 the top's register read path two cycles.
 
@@ -680,8 +684,8 @@ one least-squares fit to both levels (run 16)     57.1%       42.5%
 the top with a track use of its own (run 17)      57.1%       68.3%
 ================================================  ==========  ==========
 
-With the tables that the flow now uses, run 32 reads 54.7% (partition) and
-70.9% (top) at the typical corner. What limits them is how much of each
+With the tables that the flow now uses, run 37 reads 54.7% (partition) and
+69.3% (top) at the typical corner. What limits them is how much of each
 net's length runs beside another wire on the next track of its layer. On
 run 16's nets that share sets the error (correlation -0.84 in the partition,
 -0.75 at the top, run 17), it is
@@ -706,7 +710,7 @@ two cycles, with an assertion that covers it. Two endpoints remained in
 run 17 (``ack_rdata[4]`` and ``ack_rdata[14]``, +1.82 ns after placement and
 -0.13 ns after routing). Their paths start at ``u_regs/reg_write``, which
 also drives the register bus to the four partitions, and after routing its
-first buffer alone took 1.12 ns on that load. Runs 20 and 32 have no
+first buffer alone took 1.12 ns on that load. Runs 20, 32 and 37 have no
 endpoint that breaks the rule at either level, after placement or after
 the tree.
 

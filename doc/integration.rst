@@ -8,12 +8,12 @@ and holds four placed instances of the hardened ``link_partition``
 south of it, the trigger logic north of it, and the AHB fabric and the
 chip's clock and reset sources to the west. The function and the register
 map are in the Sesheke-LAF specification and the Sesheke-LAF interface.
-Release 1.1 (commit b0e5e19, run 32) passes the sign-off command at both
-levels, and two of the project's own checks still miss their targets (see
+Release 1.2 (commit 6605649, run 37) passes the sign-off command at both
+levels, and one of the project's own checks still misses its target (see
 `Open items`_).
 
-Figures in these notes come from the routed layouts of run 32, the layouts
-of release 1.1, from the sign-off command's results on them and from the
+Figures in these notes come from the routed layouts of run 37, the layouts
+of release 1.2, from the sign-off command's results on them and from the
 hand-off views built from them. Each table names the run that made it. The
 tables of clocks, static IR drop, workload power, scan chains and antenna
 values are written by ``make handoff`` from the layouts in the build folder.
@@ -67,7 +67,7 @@ Pins
 Every signal pin is a 0.20 um by 1.00 um rectangle on the outline, on the
 routing tracks, with its full length inside the block. Where two layers are
 named, neighbouring pins alternate between them. The spans are those of the
-routed layout of run 32.
+routed layout of run 37.
 
 ==========================================  =====  ======  =====================  ==============
 ports                                       count  edge    span (um)              layers
@@ -105,7 +105,7 @@ Partition pins
 
 The partition's view is also delivered, for the top's own checks and for
 reuse. Its coordinates are its own, with the origin at its south-west
-corner. The spans are those of the routed partition of run 32.
+corner. The spans are those of the routed partition of run 37.
 
 ==========================================  =====  ======  =====================  ==============
 ports                                       count  edge    span (um)              layers
@@ -124,7 +124,7 @@ Power
 The block has one supply, VDD at 1.2 V, and ground VSS. Its supply pins are
 its horizontal TopMetal2 straps, 5.00 um wide, one VDD and one VSS in each
 60.00 um, which run across the whole outline and end on its west and east
-edges (run 32). The five straps that pass the keep-out end at x 3989.68 and
+edges (run 37). The five straps that pass the keep-out end at x 3989.68 and
 reach only the west edge. A thinner VDD strap (2.00 um) runs at y 9.00 to
 11.00 from x 40.98 to 4983.18.
 
@@ -283,7 +283,7 @@ rises                                                   the last with ``hresp``
 The bench's reset tests printed 10 wait states for writes to a top register,
 11 for the first access after ``hresetn``, and 3, the last with ``hresp``
 high, for a write at the third hclk edge after ``hresetn`` with the core in
-reset (the sign-off bench of run 32). Only one transfer is outstanding at a time, and ERROR is the usual
+reset (the sign-off bench of run 37). Only one transfer is outstanding at a time, and ERROR is the usual
 two-cycle response. The chip's fabric must allow at least 12 wait states
 before it takes a transfer as lost.
 
@@ -299,7 +299,7 @@ beside them on the west edge. No chain changes clock. The chains of the partitio
    :start-after: .. begin scan
    :end-before: .. end scan
 
-Every chain was shifted through the routed netlists of run 32 by the
+Every chain was shifted through the routed netlists of run 37 by the
 project's scan shift check, at both levels.
 
 =======  =============  ===========  ======================================
@@ -373,20 +373,18 @@ Corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
 Open items
 ----------
 
-Release 1.1 passes the sign-off command at both levels. Two of the project's
-own checks miss their targets, and each stands in the sign-off pending list
-with its figure:
+Release 1.2 passes the sign-off command at both levels. One of the project's
+own checks misses its target, and stands in the sign-off pending list with
+its figure:
 
 * The layer RC table misses its target at both levels (the Sesheke-LAF
   implementation plan, section Correlation). It sets only the estimates
   before routing, and sign-off times the extracted layouts.
-* The top strip runs at 33.7% where 56% was the starting point (run 32, the
-  Sesheke-LAF implementation plan, section Strip).
 
 These were not checked, or not checked here:
 
 * Metal density. Neither level has metal fill, and sign-off's DRC ran no
-  density rule (run 32). The chip's fill must cover the block.
+  density rule (run 37). The chip's fill must cover the block.
 * The SRAM's inside, which DRC and LVS read as the kit's black box.
 * The scan capture cycle (``test_mode`` high, ``scan_en`` low), which is
   not a mode of the constraints and was not timed.
