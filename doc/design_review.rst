@@ -9,6 +9,12 @@ the same way. R17 to R23 come from a reading of the top floorplan as
 changed for the strip's starting utilization (runs 34 and 35), by a reader
 who had no part in that change. Run 32 is the sign-off of release 1.1, and in a row that
 names it, the bench runs and checks that the row names passed in that run.
+Run 37, the sign-off of release 1.2, passed the sign-off command and every
+own check but the pending layer RC correlation at both levels, so the bench
+runs and checks that the rows name passed in it as well. Its top repeats
+run 35's: its placement moved no cell from the keep-out or from below the
+strip, and its floorplan check passed with the strip at 54.9% of
+407,280 um2.
 
 =====  ========  ==============================================  ==============================================  ==========================================
 id     severity  failing case                                    fix                                             covered by
