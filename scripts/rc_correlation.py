@@ -262,6 +262,22 @@ def judge(corner, factor, table, nets, extracted, report):
         print(f"  with the fitted values {inside / len(rows):.1%} of the nets would be within {TOLERANCE:.0%}",
               file=report)
 
+        # a fit to half of the nets, judged on the other half, shows whether the fitted values
+        # describe the level or only the nets that they were fitted to
+        names = sorted(name for _, name, _, _ in rows)
+        halves = (names[0::2], names[1::2])
+        for fitted_half, judged_half in (halves, halves[::-1]):
+            half = fit_layers({name: nets[name] for name in fitted_half}, layers,
+                              {name: extracted[name] * factor for name in fitted_half})
+            judged = [name for name in judged_half if set(nets[name]["layers"]) <= set(half)]
+            if not judged:
+                print("  a fit to half of the nets judged no net of the other half", file=report)
+                continue
+            inside = sum(abs(sum(length * half[layer] for layer, length in nets[name]["layers"].items())
+                             / (extracted[name] * factor) - 1.0) <= TOLERANCE for name in judged)
+            print(f"  fitted to {len(fitted_half)} nets, {inside / len(judged):.1%} of the other {len(judged)}"
+                  f" within {TOLERANCE:.0%}", file=report)
+
     print(f"  worst {WORST_SHOWN} nets", file=report)
     for error, name, estimate, target in sorted(rows, key=lambda row: -abs(row[0]))[:WORST_SHOWN]:
         net = nets[name]
