@@ -712,8 +712,30 @@ as well, where it conflicted with the neighbouring pins' stubs and left
 53,036 violations after two passes of detailed routing. The installed global
 router stops at the top under the rule (``GRT-0228``, an underflow in its
 accounting of rule nets). Run 39, with the rule off Metal2, routed to no
-violation in 132 minutes, against run 37's 27, and its correlation had not
-been measured when this section was written.
+violation, with its antenna repair in 2 h 30 min against run 37's 27
+minutes to no violation, and 3.7% more wire.
+
+================================================  =========  =========  =========
+partition, run 39, layer table                    typical    slow       fast
+================================================  =========  =========  =========
+the flow's table                                  10.4%      11.1%      9.8%
+lone wire on Metal3 to Metal5 at run 39's use     35.9%      34.7%      35.7%
+least-squares fit to run 39's nets                52.3%
+================================================  =========  =========  =========
+
+The rule holds the next track free: the median share of a long net's
+length beside a wire there fell from 35% to 5%. The error then follows the
+share on the second track, where the rule puts the nearest neighbour
+(correlation -0.53 on the 5,297 nets under a rule), and that share spreads
+from 0 to 80% as long nets bundle with one track between them in the
+core's centre and run alone elsewhere. The 451 long nets of the SRAM band,
+which keep the default spacing, read 42% below the lone-wire table. A fit
+to half of the nets, judged on the other half, put 50.3% and 54.5% within
+10%, so run 39's layout is no closer to the target than run 37's with any
+one value per layer. At the top, with the rule given to detailed routing
+alone, the first pass left 340,594 violations (run 37's: 16,377). The
+layer RC target stays missed, with run 37's figures, and the flow keeps
+``LONG_NET_RULE = 0``.
 
 The stage margins hold in the partition (run 16). At the top, all 12
 endpoints that broke the rule in run 16 were on the register read path into
