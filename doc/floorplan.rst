@@ -733,8 +733,10 @@ which keep the default spacing, read 42% below the lone-wire table. A fit
 to half of the nets, judged on the other half, put 50.3% and 54.5% within
 10%, so run 39's layout is no closer to the target than run 37's with any
 one value per layer. At the top, with the rule given to detailed routing
-alone, the first pass left 340,594 violations (run 37's: 16,377). The
-layer RC target stays missed, with run 37's figures, and the flow keeps
+alone, the first pass left 340,594 violations (run 37's: 16,377). Run 39's
+partition also lost 0.34 ns of setup to the second global route and broke
+a slew, a capacitance and a clock-pin slew limit at sign-off. The layer RC
+target stays missed, with run 37's figures, and the flow keeps
 ``LONG_NET_RULE = 0``.
 
 The stage margins hold in the partition (run 16). At the top, all 12

@@ -126,6 +126,8 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
      rule                  route
 39   partition, long-net   global      -0.268    -0.760    -0.061    0         -    -            r39_rc_attempt_5.rst
      rule off Metal2       route
+39   partition, long-net   sign-off    +0.147    0         +0.006    -         0    907,155      r39_rc_attempt_5.rst
+     rule off Metal2
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -177,4 +179,8 @@ Runs 38 and 39 are the fourth and fifth attempts at the layer RC target.
 Both start from run 37's partition after the clock tree, in worktrees of
 their own, and route it again with the long nets under a spacing rule
 (``LONG_NET_RULE = 1``). Run 38's rule covered Metal2 to Metal5 and did not
-route in useful time. Run 39 keeps the rule off Metal2.
+route in useful time. Run 39 keeps the rule off Metal2, and its partition
+was routed and read by the sign-off command, which failed it on one slew,
+one capacitance and one clock-pin slew after the ECO's round had failed;
+its sign-off row is that routed layout. Its top trial, with the rule in
+detailed routing alone, was stopped after the first pass.

@@ -154,6 +154,55 @@ further out. The 451 nets without a rule read 42.1% low on the lone-wire
 table and 3.3% high on the flow's, so no single table serves both groups
 either.
 
+Sign-off
+--------
+
+The partition was then taken through ``make signoff-link_partition
+LONG_NET_RULE=1`` in the same worktree: the ECO, the views, the sign-off
+command and the own checks.
+
+The ECO's round failed. Sign-off's extraction showed three misses: one
+SRAM address pin's slew, one flop output's capacitance and hold at the fast
+corner (-0.007 ns). The round resized one flop, but it lifts every
+non-default rule before it routes again (8,365 rules), so the whole
+partition was routed anew without the long-net rule. After it, the address
+pin's slew still broke its limit at the typical and fast corners, and the
+ECO's own timer read setup 71 ps above sign-off, against the 50 ps that
+its check allows. The routed layout stood, and sign-off read it:
+
+=========================================  ==================  ==================
+figure, sign-off command                   run 37              run 39
+=========================================  ==================  ==================
+verdict                                    SIGNOFF PASS        SIGNOFF FAIL
+setup, func slow (ns)                      +0.489              +0.147
+hold, func fast (ns)                       +0.080              +0.006
+electrical                                 pass                fail: slew at
+                                                               u_store0 SRAM
+                                                               A_ADDR[5], 0.605
+                                                               ns (0.595), load
+                                                               of
+                                                               read_word[0]
+                                                               306.8 fF (300)
+clocks                                     pass                fail: clock pin
+                                                               slew 179 ps at
+                                                               the typical
+                                                               corner (150)
+DRC violations                             0                   0
+LVS                                        pass                pass
+power, typical corner (mW)                 64.7                63.9
+of it switching (mW)                       15.0                14.2
+cell area (um2)                            906,948             907,155
+=========================================  ==================  ==================
+
+Among the own checks, the stage margins pass (no endpoint that met its
+margin after placement or after the tree misses by more than 100 ps after
+routing), the clock-slew check fails with sign-off's clocks check, and the
+layer RC correlation reads 10.4% with the flow's table, as above. The
+switching power fell 5% with the coupling. The second global route, which
+routes the clock nets again too, and the detours of the long nets cost
+0.34 ns of setup, 74 ps of hold and the two limits above, so attempt 5 also
+loses targets that release 1.2 meets.
+
 The top
 -------
 
@@ -173,8 +222,9 @@ Result
 Attempt 5 routes the partition, but its correlation is worse than run 37's
 with any one-value table: 35.9% with the lone-wire table and 52.3% with a
 fit, against 54.7%. It holds the next track free, and the spread moves to
-the second track. At the top the rule cannot be routed with the installed
-tools. Neither attempt 4 nor attempt 5 improves either level, so the layer
+the second track. It also gives up setup and hold margin and breaks a slew,
+a capacitance and a clock-slew limit at sign-off. At the top the rule
+cannot be routed with the installed tools. Neither attempt 4 nor attempt 5 improves either level, so the layer
 RC target stays missed with run 37's figures, and release 1.2 stays the
 signed-off release.
 
