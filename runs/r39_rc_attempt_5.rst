@@ -47,8 +47,9 @@ the rest of the long wire (442 and 251 mm, against 271 and 57 mm).
 
 The second global route detours some nets, as in run 38, and no repair
 follows it. At global route the worst setup path is -0.268 ns and the worst
-hold -0.061 ns at the fast corner, both of which the ECO on the extracted
-layout would take up. The register clock spread at the slow corner grew
+hold -0.061 ns at the fast corner. Setup came back to +0.147 ns after
+routing, and the ECO's round on the extracted layout failed (Sign-off,
+below). The register clock spread at the slow corner grew
 from 0.292 to 0.492 ns, since the clock nets were routed again too.
 
 After detailed routing
