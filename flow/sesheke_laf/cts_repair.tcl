@@ -666,6 +666,44 @@ check_placement -verbose
 # cells added by the split and repair need their supply pins joined too
 global_connect
 
+# a spacing rule on clock wires beyond a 16x buffer's reach
+# The reach takes a wire's capacitance from the layer table, which counts an
+# average share of coupling. In run 45 the feed of u_part3's pin buffer ran
+# 956 um on Metal5 with 79% of its capacitance to neighbours, twice the
+# share on u_part0's feed of about the same length, and read 248 ps at the
+# buffer's input at sign-off, against 185 ps there and a limit of 220. The
+# builder gives its root nets a rule that keeps the next track free. Every
+# clock net whose pins span more than the reach and that has no rule gets
+# the same spacing.
+set spaced_rule [[laf_block] findNonDefaultRule clock_spacing]
+if {$spaced_rule eq "NULL"} {
+  create_ndr -name clock_spacing -width *1 -spacing *2
+  set spaced_rule [[laf_block] findNonDefaultRule clock_spacing]
+}
+set spaced {}
+foreach net [[laf_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $reach_16} {
+    $net setNonDefaultRule $spaced_rule
+    lappend spaced [format "%s %.0f" [$net getName] [microns $span]]
+  }
+}
+utl::info FLW 992 "[llength $spaced] clock nets longer than [format %.0f [microns $reach_16]] um given twice the spacing: [join $spaced {, }]"
+
 # clock pin slews at the slow corner
 # OpenSTA gives no command that returns a clock's limit, so the constraints'
 # clock-path limit is read back from write_sdc, as the sign-off check does.
