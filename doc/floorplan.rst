@@ -383,6 +383,18 @@ one stage on the longest branches at most. Metal4 and Metal5 carry 0.085 and
 the global router stopped on routing rules in runs 38 and 39 (GRT-0228), and
 release 1.3 does not take that risk for one stage.
 
+The reach counts the layer table's average share of coupling, and a long
+wire can lie beside neighbours for most of its length. In run 45 the top's
+repeater feeding ``u_part3``'s pin buffer drove 956 um of Metal5 with 79% of
+its capacitance to neighbours and read 248 ps at the pin buffer at sign-off,
+where its twin on the west side, with half that share, read 185 ps. The tree
+builder gives its root nets a rule of twice the spacing. At the top, every
+other clock net whose pins span more than a 16x buffer's reach (600 um) now
+gets the same rule at the end of the tree stage: 13 nets on run 45's
+placement, the trunk's three hops among them. The partition has 11 such
+nets without a rule, and its clock pins read 185 ps at worst at sign-off
+in run 45, so the partition's tree stage is left as it was.
+
 Tree cells
 ~~~~~~~~~~
 

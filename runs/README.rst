@@ -137,6 +137,16 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
      global route
 43   partition, repair     global      +0.337    0         +0.047    0         -    -            r43_partition_repair.rst
      after the last route  route
+44   partition, release    ECO         +0.492    0         +0.056    -         -    -            r44_release_1_3.rst
+     1.3, second run       reading
+45   partition, release    sign-off    +0.492    0         +0.061    -         0    899,620      r45_release_1_3.rst
+     1.3, third run
+45   top, release 1.3      sign-off    +0.226    0         +0.074    -         0    307,970      r45_release_1_3.rst
+     trees
+45   both levels           release     +0.492,   -         +0.061,   -         -    -            r45_release_1_3.rst
+                           runs        +0.226              +0.074
+45   top, clock nets over  global      +0.254    0         +0.083    0         -    -            r45_release_1_3.rst
+     600 um spaced         route
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -204,4 +214,9 @@ top stopped in the global-route stage after the tree had added 462 delay
 buffers at port registers. Run 43 repeats run 42's
 partition to the global route with the stage's second electrical repair,
 and run 42's top from its placement with the early gates' delay buffers. Run 44 is the second sign-off run of
-release 1.3, unfinished when its record was written.
+release 1.3, stopped by the end of its session after its partition's
+sign-off, which failed only for a stale pending row. Run 45 is the third,
+from a fresh clone at the start of a session: both levels pass the
+sign-off command and its release bars, but the top's clock-path slew check
+fails on one pin. Its last row is the top rebuilt from run 45's placement
+in a worktree with the spacing rule on long clock nets, to global route.
