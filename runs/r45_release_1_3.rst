@@ -90,7 +90,15 @@ reach (600 um) and that has no rule the builder's spacing (FLW-0992). On
 run 45's placement it takes 13 nets, the two feeds among them. Rebuilt from
 run 45's placement in a worktree, the top's tree is unchanged and its
 global routes have no overflow, with setup +0.254 ns and hold +0.083 ns at
-the fast corner (run 45: +0.221 and +0.081 ns) and 0.6% more wire.
+the fast corner (run 45: +0.221 and +0.081 ns) and 0.6% more wire. The
+same worktree then routed the top in detailed routing with no violation,
+and sign-off's parasitics step alone (``--only parasitics``, in a folder
+of its own) extracted it. The clock-path slew check on that extraction,
+before any ECO, passes at every corner and mode: 212 ps at worst, at
+``clock_leaf_45/A`` (run 45: 216 ps there), 202 ps at ``clock_leaf_46/A``,
+and ``u_part3_clock_buffer/A`` below 146 ps, since it is no longer among
+the 20 pins closest to the limit. Commit da34b20 carries the rule, and
+run 46 is a fresh ``make -j2 signoff`` of it.
 
 The ECO stage did not flag the pin, though it reads the same extraction
 and the constraints hold the clock path to 220 ps: its two-corner session
