@@ -582,6 +582,10 @@ enable launchers                Every register that launches a clock-gate
                                 from one buffer up the tree, about 130 ps
                                 earlier, since the builder clocks the gates
                                 0.4 to 0.9 ns ahead of their registers.
+spacing on long clock nets      After setup and hold repair, every clock net
+                                without a rule whose pins span more than
+                                600 um gets the builder's rule of twice the
+                                spacing (`Layers and rule`_).
 ==============================  ==============================================
 
 The log then lists every clock pin's slew against the constraints'
