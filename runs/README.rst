@@ -147,6 +147,11 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
                            runs        +0.226              +0.074
 45   top, clock nets over  global      +0.254    0         +0.083    0         -    -            r45_release_1_3.rst
      600 um spaced         route
+46   partition, release    sign-off    +0.492    0         +0.061    -         0    899,620      r46_release_1_3.rst
+     1.3
+46   top, release 1.3      sign-off    +0.299    0         +0.093    -         0    308,550      r46_release_1_3.rst
+46   both levels           release     +0.492,   -         +0.061,   -         -    -            r46_release_1_3.rst
+                           runs        +0.299              +0.093
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -220,3 +225,8 @@ from a fresh clone at the start of a session: both levels pass the
 sign-off command and its release bars, but the top's clock-path slew check
 fails on one pin. Its last row is the top rebuilt from run 45's placement
 in a worktree with the spacing rule on long clock nets, to global route.
+Run 46 is release 1.3, ``make -j2 signoff`` of commit a1dec23 from a
+fresh clone started at the beginning of a session, with its release runs,
+the hand-off views and the documents' tables built from its layouts. A
+first start of that flow, at commit e8f642a, ended with its machine before
+any result, and is not counted.

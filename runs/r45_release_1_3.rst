@@ -98,7 +98,8 @@ before any ECO, passes at every corner and mode: 212 ps at worst, at
 ``clock_leaf_45/A`` (run 45: 216 ps there), 202 ps at ``clock_leaf_46/A``,
 and ``u_part3_clock_buffer/A`` below 146 ps, since it is no longer among
 the 20 pins closest to the limit. Commit da34b20 carries the rule, and
-run 46 is a fresh ``make -j2 signoff`` of it.
+run 46 is a fresh ``make -j2 signoff`` of a later commit with the same
+flow (runs/r46_release_1_3.rst).
 
 The ECO stage did not flag the pin, though it reads the same extraction
 and the constraints hold the clock path to 220 ps: its two-corner session
@@ -139,8 +140,12 @@ top, wire (um)                                 2,277,595           2,275,400
 
 The trace of ``scripts/clock_trace.py`` on these layouts puts the
 partition's register nearest the mean 9 stages from its pin (run 37: 16),
-with 1.157 ns of cell delay and 0.158 ns of wire, and the top's 19 stages
+with 1.348 ns of cell delay and 0.158 ns of wire, and the top's 19 stages
 from its port (run 37: 38), with 2.591 ns of cell and 0.384 ns of wire.
+The partition's cell delay counts the clock gate's 0.191 ns; this record
+first gave 1.157 ns, a sum that left the gate out, and run 46, whose
+partition is the same layout, reads 1.348 ns on the same trace. The
+top's sum was not read again, since run 45's top was not kept.
 
 .. image:: r45_top_clock_tree.png
    :width: 500

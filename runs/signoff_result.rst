@@ -3,7 +3,7 @@ Result of make signoff
 
 Written by scripts/signoff_all.sh (make signoff); do not edit.
 
-Commit 6605649 (with uncommitted changes), 2026-12-26 11:26 UTC. Logs in build/signoff_all.
+Commit a1dec23, 2026-12-27 11:45 UTC. Logs in build/signoff_all.
 
 =================================  ================================================
 step                               result
