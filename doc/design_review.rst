@@ -112,7 +112,19 @@ view. The reader used the trials of run 41 on run 37's placement and the
 Liberty tables, and ran no layout. Run 42 is the first sign-off run of
 release 1.3's trees. Its partition was read by the sign-off command, which
 covers the partition's part of the rows below, but its top stopped at the
-global route, so the rows' top parts that name run 42 are not yet covered.
+global route, so the rows' top parts that name run 42 were not covered by
+it. Run 46, release 1.3, took both levels through the sign-off command, the
+release runs and every own check, and covers those top parts in its place:
+the top's clock report reads a spread of 1.22 ns and port registers within
+-0.180 and +0.138 ns of the mean (C1, whose spread stays the release's
+missed target); the partitions' registers read -0.18 to -0.09 ns against
+the top's mean, outside C2's expected -0.14 to -0.06 ns but inside the
+budgets' 0.2 ns, and flat timing passes; the top's own clock draws 5.0 mW
+at the workload (C3); the top's clock-path slew is 212 ps at worst (C8);
+scan shift and both modes' hold at both corners pass (C14, C15). C10
+expected 3.15 to 3.26 ns; the top's mean is 2.83 ns, below that range and
+the 3.50 ns target, and 0.20 ns earlier than run 45's 3.04 ns once the long
+clock nets took the spacing rule.
 
 =====  ========  ==============================================  ==============================================  ==========================================
 id     severity  failing case                                    fix                                             covered by

@@ -391,9 +391,12 @@ where its twin on the west side, with half that share, read 185 ps. The tree
 builder gives its root nets a rule of twice the spacing. At the top, every
 other clock net whose pins span more than a 16x buffer's reach (600 um) now
 gets the same rule at the end of the tree stage: 13 nets on run 45's
-placement, the trunk's three hops among them. The partition has 11 such
-nets without a rule, and its clock pins read 185 ps at worst at sign-off
-in run 45, so the partition's tree stage is left as it was.
+placement, the trunk's three hops among them. In run 46 the top's clock
+pins read 212 ps at worst at sign-off, at ``clock_leaf_45/A``, and the
+registers' mean came 0.20 ns earlier than in run 45. The partition has 11
+such nets without a rule, and its clock pins read 185 ps at worst at
+sign-off in runs 45 and 46, so the partition's tree stage is left as it
+was.
 
 Tree cells
 ~~~~~~~~~~
@@ -518,7 +521,10 @@ arrival plus the partition's insertion delay, about 1.6 ns and 1.5 ns at the
 slow corner, and the top's own tree sets their arrival with delay buffers
 at its register tree's root. The top's mean register arrival is expected
 near 3.1 ns. In run 42 the tree stage put it at 3.01 ns on the estimate,
-but with a spread of 1.14 ns, which is still open (README, Open items).
+with a spread of 1.14 ns. At sign-off in run 46, release 1.3, it is
+2.83 ns at the slow corner, with the partitions' pins at 1.22 to 1.31 ns,
+and the spread of 1.22 ns is the release's one missed target (README, Open
+items).
 
 After the tree, ``cts_repair.tcl`` works in this order:
 

@@ -8,13 +8,17 @@ and holds four placed instances of the hardened ``link_partition``
 south of it, the trigger logic north of it, and the AHB fabric and the
 chip's clock and reset sources to the west. The function and the register
 map are in the Sesheke-LAF specification and the Sesheke-LAF interface.
-Release 1.2 (commit 6605649, run 37) passes the sign-off command at both
+Release 1.3 (commit a1dec23, run 46) passes the sign-off command at both
 levels, and one of the project's own checks still misses its target (see
-`Open items`_).
+`Open items`_). Against release 1.2 (run 37) it changes only the clock
+trees: the block's ``core_clk`` latency falls from 4.94 to 2.83 ns at the
+slow corner (see `Clocks`_). The pins, the supply straps and the outline
+are those of release 1.2.
 
-Figures in these notes come from the routed layouts of run 37, the layouts
-of release 1.2, from the sign-off command's results on them and from the
-hand-off views built from them. Each table names the run that made it. The
+Figures in these notes come from the routed layouts of run 46, the layouts
+of release 1.3, from the sign-off command's results on them and from the
+hand-off views built from them, except where a table or a sentence names
+an earlier run. Each table names the run that made it. The
 tables of clocks, static IR drop, workload power, scan chains and antenna
 values are written by ``make handoff`` from the layouts in the build folder.
 
@@ -299,7 +303,7 @@ beside them on the west edge. No chain changes clock. The chains of the partitio
    :start-after: .. begin scan
    :end-before: .. end scan
 
-Every chain was shifted through the routed netlists of run 37 by the
+Every chain was shifted through the routed netlists of run 46 by the
 project's scan shift check, at both levels.
 
 =======  =============  ===========  ======================================
@@ -373,7 +377,7 @@ Corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
 Open items
 ----------
 
-Release 1.2 passes the sign-off command at both levels. One of the project's
+Release 1.3 passes the sign-off command at both levels. One of the project's
 own checks misses its target, and stands in the sign-off pending list with
 its figure:
 
@@ -384,7 +388,7 @@ its figure:
 These were not checked, or not checked here:
 
 * Metal density. Neither level has metal fill, and sign-off's DRC ran no
-  density rule (run 37). The chip's fill must cover the block.
+  density rule (runs 37 and 46). The chip's fill must cover the block.
 * The SRAM's inside, which DRC and LVS read as the kit's black box.
 * The scan capture cycle (``test_mode`` high, ``scan_en`` low), which is
   not a mode of the constraints and was not timed.
