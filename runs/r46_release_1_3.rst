@@ -113,22 +113,24 @@ the coupling of the trunk's and the feeds' long nets, which every register
 path passes, and the partitions' pins moved from 1.41 to 1.60 ns to 1.22 to
 1.31 ns. The top's setup rose from +0.226 to +0.299 ns.
 
-The tree's cells, counted by ``scripts/clock_trace.py`` on these layouts:
+The tree's cells, counted by ``scripts/clock_trace.py`` on these layouts,
+beside the same trace of run 37's layouts (run 40):
 
-=================================  ===============================  ===============================
-cells                              partition                        top
-=================================  ===============================  ===============================
-``sg13g2_buf_16``                  78                               113
-``sg13g2_buf_8``                   1,928                            499
-``sg13g2_slgcp_1`` (clock gates)   267                              26
-dummy loads                        445                              14
-of the buffers, the builder's      13                               39
+=================================  ==========  ==========  ==========  ==========
+cells, from the clock pin          partition,  partition,  top,        top,
+                                   run 37      run 46      run 37      run 46
+=================================  ==========  ==========  ==========  ==========
+``sg13g2_buf_16``                  7           78          49          113
+``sg13g2_buf_8``                   2,258       1,928       830         499
+``sg13g2_slgcp_1`` (clock gates)   267         267         26          26
+dummy loads                        412         445         8           14
+of the buffers, the builder's      50          13          78          39
 balance buffers
-stages, pin to the register        9 (run 37: 16)                   19 (run 37: 38)
-nearest the mean
-cell / wire delay on that path,    1.348 / 0.158                    2.707 / 0.269
-late arrival, slow (ns)
-=================================  ===============================  ===============================
+stages to the register nearest     16          9           38          19
+the mean
+cell / wire delay on that path,    1.975 /     1.348 /     4.924 /     2.707 /
+late arrival, slow (ns)            0.154       0.158       0.264       0.269
+=================================  ==========  ==========  ==========  ==========
 
 The top's path to the register nearest the mean passes five of the
 builder's balance buffers after the second trunk split, 0.67 ns in all:
