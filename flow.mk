@@ -74,7 +74,7 @@ FORCE:
 define level_rules
 $(BUILD)/$(1)/keys/synth.key: $(2) FORCE
 	$$(call write_key,$$(LAF_ROOT)/designs/$(1).json $$(RTL.$(1)) $$(SDC.$(1)) \
-		$$(FLOW)/common.mk $$(FLOW)/$(1)/config.mk $$(TECH_FILES) $$(SYNTH_INPUTS.$(1)),$$(TOOLS_VERSION))
+		$$(FLOW)/common.mk $$(FLOW)/$(1)/config.mk $$(FLOW)/lib/synth.tcl $$(TECH_FILES) $$(SYNTH_INPUTS.$(1)),$$(TOOLS_VERSION))
 
 # The floorplan is keyed on the netlist that synthesis wrote, so that an RTL
 # change that leaves it as it was (an assertion) reruns synthesis alone.

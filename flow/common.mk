@@ -31,6 +31,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD = 1
 export ABC_AREA = 1
+export SYNTH_SCRIPT = $(LAF_ROOT)/flow/lib/synth.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
