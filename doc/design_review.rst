@@ -7,7 +7,13 @@ below was shown with a failing case. The plan and the specification carry
 every fix. A second reading of the plan found R12 to R16, which are handled
 the same way. R17 to R23 come from a reading of the top floorplan as
 changed for the strip's starting utilization (runs 34 and 35), by a reader
-who had no part in that change. Run 32 is the sign-off of release 1.1, and in a row that
+who had no part in that change. A1 to A12 come from a reading of the area
+plan of release 1.4 and of its RTL against the specification, by a reader
+who had no part in the plan, before the changes entered the design. The
+reader worked the listed cases through the changed units, ran release 1.3's
+and release 1.4's partitions side by side on the same inputs for about 9.4
+million cycles with every port compared in every cycle (no difference),
+and ran each equivalence proof against a deliberately wrong unit. Run 32 is the sign-off of release 1.1, and in a row that
 names it, the bench runs and checks that the row names passed in that run.
 Run 37, the sign-off of release 1.2, passed the sign-off command and every
 own check but the pending layer RC correlation at both levels, so the bench
@@ -188,4 +194,52 @@ C15    low       Hold at the fast corner: the swaps shift        None. Hold repa
                  stages by at most 25 ps against the 0.10 ns     both levels.                                    run 42
                  margin, and 8x drivers are more sensitive to
                  wire that the estimate does not see.
+A1     low       The area plan's step rows did not add up to     Each step is measured on the whole partition    plan's Area plan; run 49
+                 its totals (30,544 against 30,533 cells),       after the step before it, so the rows add up.
+                 because two steps gave their units' changes
+                 rather than the partition's.
+A2     low       The area gap was set against the synthesis      The gap is stated at floorplan: 686,872         plan's Area plan; run 49's floorplan
+                 area, while the target is the cell area at      against 632,000 um2, so logic, gates and ties
+                 floorplan, where the split tie cells add about  must fall a further 21%.
+                 4,000 um2.
+A3     low       The plan said that every unit held only needed  The claim is corrected, and the unused saving   plan's Area plan; the frame kinds proof in
+                 state, but the aligner's frame_byte[7] always   of 24 flip-flops is listed.                     make equivalence
+                 equals bit 0 with bit 6 clear (proven from
+                 reset).
+A4     low       The delay line's proof assumes the aligner's    The three kinds are proven from reset in make   make equivalence and equivalence-catch in
+                 three kinds of frame, which nothing in the      equivalence, with a catch that must fail. Scan  CI
+                 repository proved. A state loaded by scan and   patterns come from the netlist, so the scan
+                 captured without a reset could commit 0xC0 as   case has no functional effect.
+                 0x40.
+A5     low       The synthesis log named the stock area script,  Only the stock area script is removed, and the  synthesis log of run 49 and of the release
+                 which did not run, and the wrapper would have   ABC command that runs is printed.               run
+                 removed any other ABC script too.
+A6     low       The specification gave one 6-bit counter per    The specification states both.                  none needed
+                 position, while the RTL keeps the counts by
+                 their offset from the phase.
+A7     none      Loss and regain of lock: error_run wraps from   None.                                           aligner equivalence; bench runs errors and
+                 3 to 0 as before, so the lock ends on the                                                       drift
+                 fourth consecutive error, and a lost lock
+                 starts the hunt as before.
+A8     none      Slips at the window's end in both directions,   None.                                           tracker equivalence; bench run drift
+                 with ties: phase 0 with counts 5, 20, 4, 20
+                 steps down, phase 3 with 5, 4, 20, 20 steps
+                 up, phase 3 with 20, 4, 1, 20 steps down. The
+                 tracker equals release 1.3's only under the
+                 partition's window counter, which the proof
+                 copies.
+A9     none      Delays of 16 and 56 and a delay written while   None.                                           store and delay line equivalence; bench
+                 links run: the display is unchanged, and the                                                    run delays
+                 store's read delay is proven with the delays
+                 free in every cycle.
+A10    none      The error counter at the threshold, at 0xffff   None.                                           aligner equivalence; partition checks run
+                 and with a clear in the cycle of an error: the                                                  errors
+                 ripple compare with a carry-in of 1 is count
+                 >= threshold, and the clear wins.
+A11    none      Calibration loopback: an entry keeps 0x15 and   None.                                           delay line equivalence; bench run
+                 bit 7 is rebuilt, so 0x95 is committed as                                                       calibration
+                 before.
+A12    none      Scan shift and reset: the changed registers     None.                                           scan-shift and X checks of the release run
+                 reset to 0 as before, and the scan-shift and X
+                 checks pass on the placed netlist.
 =====  ========  ==============================================  ==============================================  ==========================================

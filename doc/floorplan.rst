@@ -12,6 +12,76 @@ same, at 24 links per partition (N = 24), as run 37 built it for release
 1.2. ``flow/lib/outline.py`` recomputes the
 outline whenever synthesis changes.
 
+Area plan
+---------
+
+Release 1.3 (run 46) built the partition from 46,377 logic cells and
+785,971 um2 of cell area with scan at 24 links, against the specification's
+34,000 cells in the sign-off configuration. Run 47 counts these cells by
+unit, register and combinational cone of release 1.3's netlist. Its
+6,862 flip-flops take 55% of the area, and every one of them holds state
+that the specification or the chosen microarchitecture needs. The excess
+was combinational, and most of it came from the mapping: the stock ABC area
+script maps wide selects into trees of two-input cells, so a 12-to-1 select
+of 32 bits took 884 cells where Yosys' own script for a Liberty library
+takes 227.
+
+Release 1.4 recovers that area in the steps below, each at the same function
+at the partition's ports, register map included. Each step was judged at
+synthesis, and the whole at placement with scan, clock gates, OCV and
+uncertainty in, before a full run (run 49). Cells are the partition's logic
+cells as run 2 counts them, area is its cell area with scan, and each step's
+saving is measured against the step before it with the new mapping.
+
+==================  ==========================================  =======  ==========  ====================
+step                change                                      cells    area (um2)  ports and cycles
+==================  ==========================================  =======  ==========  ====================
+mapping             ABC maps with Yosys' script for a Liberty   -12,968  -55,606     netlist only
+                    library (``flow/lib/synth.tcl``)
+phase tracker       counts kept by their offset from the        -1,963   -27,856     kept, proven from
+                    phase, which moves only when they restart,                       reset under the
+                    so the edge count is always offset 2: the                        partition's window
+                    edge select, four of six pairwise compares
+                    and one margin compare go. Counts kept in
+                    6 bits (4 flip-flops a link).
+delay line          retiming entries keep bits 6:0, and bit 7   +19      -5,432      kept for the
+                    is rebuilt at the commit (4 flip-flops a                         aligner's three
+                    link)                                                            kinds of frame
+frame aligner       only the window at the locked offset is     -1,125   -10,576     kept
+                    checked for a frame, the lock test uses an
+                    OR encoder of the single candidate, the
+                    offsets are compared without adders, the
+                    threshold compare is a ripple chain
+frame store         write word and read delay selected from     +193     -3,603      kept
+                    the registered phase and count, one term
+                    per link, without the padded slot arrays
+==================  ==========================================  =======  ==========  ====================
+
+The steps take the partition to 30,533 logic cells and 682,898 um2 with
+scan at synthesis, and to 686,872 um2 of cell area at floorplan, 87% of
+release 1.3's 790,325 um2. The cell target of 34,000 is met by the mapping
+alone. The area target of 632,000 um2 at floorplan is not met. The 6,670
+flip-flops that remain take 423,572 um2 at scan size, so the logic, the
+clock gates and the ties would have to fall from 263,300 um2 to
+208,428 um2, a further 21%. Run 47 finds every flip-flop needed by the
+specification or by the chosen microarchitecture, with one exception found
+later: the aligner's ``frame_byte[7]`` always equals bit 0 with bit 6
+clear, as the retiming entries now rely on, and removing it would save
+24 flip-flops, about 1,500 um2. Three approaches were weighed for the area:
+the mapping, the logic of every unit at the same state, and the state
+itself (the tracker's and the delay line's 192 flip-flops). A flat
+synthesis of the same RTL (run 49) gives 670,338 um2 with scan, 1.8% less,
+and is not taken because it renames every instance that the floorplan,
+clock and hand-off scripts and the sign-off configuration find by
+hierarchy.
+
+Two trials gave no saving with the new mapping and are not taken: the
+register slave's read select grouped by four links (892 cells against 848)
+and sharing the threshold test and the display tag's constant part between
+links (within the mapping's noise). The outlines follow from the new cell
+area by the rules below, and the partition's smaller core also shortens its
+clock tree and its wires.
+
 Partition floorplan
 -------------------
 
