@@ -23,15 +23,15 @@ module phase_tracker
   logic                         previous_sample;
   logic                         word_valid;
   logic [1:0]                   pending_step;
-  logic [6:0]                   counts [4];
+  logic [6:0]                   offset_counts [4];
 
   logic [SAMPLES_PER_CYCLE-1:0] transitions;
+  logic [1:0]                   pairs [4];
   logic [6:0]                   totals [4];
-  logic [3:0]                   leads;
-  logic [1:0]                   busiest;
-  logic [1:0]                   edge_position;
   logic [7:0]                   edge_limit;
   logic                         margin_met;
+  logic                         early_over_late;
+  logic                         early_over_phase;
   logic [1:0]                   decision;
   logic                         slip_late;
   logic                         slip_early;
@@ -54,46 +54,41 @@ module phase_tracker
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      totals[k] = counts[k] + 7'(transitions[k]) + 7'(transitions[k + 4]);
+      pairs[k] = 2'(transitions[k]) + 2'(transitions[k + 4]);
     end
   end
 
-  // busiest position, ties to the lower one
+  // The phase moves only in a window's last cycle, when the counts restart, so
+  // each count is kept by its offset from the phase: offset 0 is the phase and
+  // offset 2 the edge position.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      leads[k] = 1'b1;
-      for (int j = 0; j < 4; j++) begin
-        if (j < k && totals[k] <= totals[j]) begin
-          leads[k] = 1'b0;
-        end
-        if (j > k && totals[k] < totals[j]) begin
-          leads[k] = 1'b0;
-        end
-      end
+    for (int j = 0; j < 4; j++) begin
+      totals[j] = offset_counts[j] + 7'(pairs[phase + 2'(j)]);
     end
   end
 
-  assign busiest = {leads[2] | leads[3], leads[1] | leads[3]};
-
-  // Compare every position with the edge count in parallel to keep the argmax off
-  // this path. The busiest position clears the margin whenever any position does.
-  assign edge_position = phase + 2'd2;
-  assign edge_limit = {1'b0, totals[edge_position]} + HYSTERESIS;
+  // margin over the edge count
+  assign edge_limit = {1'b0, totals[2]} + HYSTERESIS;
 
   always_comb begin
     margin_met = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      if ({1'b0, totals[k]} >= edge_limit) begin
+    for (int j = 0; j < 4; j++) begin
+      if (j != 2 && {1'b0, totals[j]} >= edge_limit) begin
         margin_met = 1'b1;
       end
     end
   end
 
+  // Once the margin is met the edge position is not the busiest, so a step down
+  // needs offset 1 to beat offsets 3 and 0 alone. Ties go to the lower position.
+  assign early_over_late = totals[1] > totals[3] || (totals[1] == totals[3] && (phase == 2'd0 || phase == 2'd3));
+  assign early_over_phase = totals[1] > totals[0] || (totals[1] == totals[0] && phase == 2'd3);
+
   // phase decision
   always_comb begin
     decision = STEP_NONE;
     if (window_end && margin_met) begin
-      if (busiest - edge_position == 2'd3) begin
+      if (early_over_late && early_over_phase) begin
         decision = STEP_DOWN;
       end else begin
         decision = STEP_UP;
@@ -105,14 +100,14 @@ module phase_tracker
     if (!rst_n) begin
       phase <= 2'd0;
       pending_step <= STEP_NONE;
-      for (int k = 0; k < 4; k++) begin
-        counts[k] <= '0;
+      for (int j = 0; j < 4; j++) begin
+        offset_counts[j] <= '0;
       end
     end else begin
       phase <= phase + decision;
       pending_step <= decision;
-      for (int k = 0; k < 4; k++) begin
-        counts[k] <= window_end ? '0 : totals[k];
+      for (int j = 0; j < 4; j++) begin
+        offset_counts[j] <= window_end ? '0 : totals[j];
       end
     end
   end
@@ -163,14 +158,15 @@ module phase_tracker
   end
 
   // invariants
-  busiest_unique: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    leads != 4'd0 && (leads & (leads - 4'd1)) == 4'd0);
+  step_down_to_busiest: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    decision != STEP_DOWN || (totals[1] >= totals[0] && totals[1] >= totals[3] && {1'b0, totals[1]} >= edge_limit));
 
-  step_away_from_edge: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(window_end && margin_met) || busiest != edge_position);
+  step_up_to_busiest: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    decision != STEP_UP || (({1'b0, totals[0]} >= edge_limit && totals[0] >= totals[1])
+      || ({1'b0, totals[3]} >= edge_limit && totals[3] >= totals[1])));
 
   window_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    counts[0] <= 7'd64 && counts[1] <= 7'd64 && counts[2] <= 7'd64 && counts[3] <= 7'd64);
+    offset_counts[0] <= 7'd64 && offset_counts[1] <= 7'd64 && offset_counts[2] <= 7'd64 && offset_counts[3] <= 7'd64);
 `endif
 
 endmodule
