@@ -23,7 +23,7 @@ module phase_tracker
   logic                         previous_sample;
   logic                         word_valid;
   logic [1:0]                   pending_step;
-  logic [6:0]                   offset_counts [4];
+  logic [5:0]                   offset_counts [4];
 
   logic [SAMPLES_PER_CYCLE-1:0] transitions;
   logic [1:0]                   pairs [4];
@@ -60,10 +60,11 @@ module phase_tracker
 
   // The phase moves only in a window's last cycle, when the counts restart, so
   // each count is kept by its offset from the phase: offset 0 is the phase and
-  // offset 2 the edge position.
+  // offset 2 the edge position. A count gains at most 2 a cycle, so it holds at
+  // most 62 and reaches 64 only in the totals of a window's last cycle.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      totals[j] = offset_counts[j] + 7'(pairs[phase + 2'(j)]);
+      totals[j] = 7'(offset_counts[j]) + 7'(pairs[phase + 2'(j)]);
     end
   end
 
@@ -107,7 +108,7 @@ module phase_tracker
       phase <= phase + decision;
       pending_step <= decision;
       for (int j = 0; j < 4; j++) begin
-        offset_counts[j] <= window_end ? '0 : totals[j];
+        offset_counts[j] <= window_end ? '0 : totals[j][5:0];
       end
     end
   end
@@ -166,7 +167,7 @@ module phase_tracker
       || ({1'b0, totals[3]} >= edge_limit && totals[3] >= totals[1])));
 
   window_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    offset_counts[0] <= 7'd64 && offset_counts[1] <= 7'd64 && offset_counts[2] <= 7'd64 && offset_counts[3] <= 7'd64);
+    window_end || (totals[0] <= 7'd62 && totals[1] <= 7'd62 && totals[2] <= 7'd62 && totals[3] <= 7'd62));
 `endif
 
 endmodule
