@@ -24,8 +24,9 @@ module delay_line
 
   localparam logic [1:0] GROUP_OFFSET = 2'(GROUP);
 
-  logic [3:0][7:0] retime_byte;
+  logic [3:0][6:0] retime_code;
   logic [3:0]      retime_present;
+  logic [6:0]      commit_code;
   logic            commit;
   logic [1:0]      commit_entry;
   logic [1:0]      commit_position;
@@ -59,7 +60,7 @@ module delay_line
   for (genvar e = 0; e < 4; e++) begin : g_retime
     logic       entry_load;
     logic       entry_clk;
-    logic [7:0] entry_byte;
+    logic [6:0] entry_code;
     logic       entry_present;
 
     assign entry_load = frame_valid && (frame_tag == 2'(e));
@@ -73,9 +74,9 @@ module delay_line
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_byte <= '0;
+        entry_code <= '0;
       end else begin
-        entry_byte <= frame_byte;
+        entry_code <= frame_byte[6:0];
       end
     end
 
@@ -89,16 +90,18 @@ module delay_line
       end
     end
 
-    assign retime_byte[e] = entry_byte;
+    assign retime_code[e] = entry_code;
     assign retime_present[e] = entry_present;
   end
 
+  // The entries drop status bit 7. The aligner sends no data as 0 and the test pattern,
+  // whose bit 0 is 1, as its only test frame, so bit 7 is rebuilt from bits 6 and 0.
+  assign commit_code = retime_present[commit_entry] ? retime_code[commit_entry] : 7'd0;
+
   always_comb begin
-    commit_byte = '0;
+    commit_byte = {!commit_code[6] && commit_code[0], commit_code};
     if (failed) begin
       commit_byte = {STATUS_FAILED, 6'd0};
-    end else if (retime_present[commit_entry]) begin
-      commit_byte = retime_byte[commit_entry];
     end
   end
 
@@ -199,6 +202,13 @@ module delay_line
   retime_entry_free: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
     !frame_valid || tag_distance != 2'd2
+  );
+
+  // The entries keep bits 6 to 0 only, so a frame must be one the aligner makes.
+  retime_frame_kind: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+    !frame_valid || frame_byte[7:6] == STATUS_VALID || frame_byte == 8'd0
+      || frame_byte == {STATUS_TEST, TEST_PATTERN}
   );
 `endif
 
