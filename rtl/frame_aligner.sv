@@ -41,32 +41,42 @@ module frame_aligner
   logic [FRAME_BITS+1:0] stream;
   logic [FRAME_BITS-1:0] windows [3];
   logic [3:0]            positions [3];
-  logic [2:0]            offsets [3];
-  logic [7:0]            removal [3];
   logic [2:0]            present;
   logic [2:0]            window_fit;
-  logic [2:0]            window_loopback;
+  logic [2:0]            lock_distance;
   logic [2:0]            at_lock;
+  logic [7:0]            removal [3];
 
   logic                  round_end;
   logic [2:0]            late;
   logic [7:0]            removed_early;
   logic [7:0]            removed_late;
   logic [7:0]            remaining;
+  logic [3:0]            pair_any;
+  logic [3:0]            pair_both;
+  logic [1:0]            quad_any;
+  logic [1:0]            quad_many;
+  logic                  remaining_single;
+  logic [2:0]            remaining_index;
   logic                  lock_now;
-  logic [2:0]            window_good;
-  logic [2:0]            lock_frames;
   logic [2:0]            frame_at;
+  logic                  frame_found;
+  logic [7:0]            locked_window;
+  logic [3:0]            locked_position;
+  logic                  locked_fit;
+  logic                  locked_good;
   logic [7:0]            frame_next;
   logic [3:0]            frame_position_next;
+  logic                  frame_bad;
   logic                  locked_frame;
   logic                  locked_error;
   logic                  lose_lock;
-  logic [2:1]            after_frame;
   logic [7:0]            removed_after;
+  logic [2:1]            after_frame;
 
   logic                  frame_error;
   logic [15:0]           error_count_next;
+  logic [16:0]           count_above;
   logic                  anchoring;
   logic signed [6:0]     sample_time;
   logic signed [6:0]     anchor_used;
@@ -75,21 +85,6 @@ module frame_aligner
   logic signed [5:0]     drift_base;
   logic signed [5:0]     drift_sum;
 
-  function automatic logic single(input logic [7:0] set);
-    return set != 8'd0 && (set & (set - 8'd1)) == 8'd0;
-  endfunction
-
-  function automatic logic [2:0] index_of(input logic [7:0] set);
-    logic [2:0] index;
-    index = 3'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (set[i]) begin
-        index = 3'(i);
-      end
-    end
-    return index;
-  endfunction
-
   // windows ending at each new bit
   assign stream = {bits, history};
 
@@ -97,17 +92,17 @@ module frame_aligner
   assign positions[1] = first_position + 4'd4;
   assign positions[2] = last_position;
 
+  // offset of window j is bit_offset + j + 1
+  assign lock_distance = lock_offset - bit_offset;
+
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       present[j] = j < int'(bit_count);
       windows[j] = stream[j +: FRAME_BITS];
-      offsets[j] = bit_offset + 3'(j + 1);
       window_fit[j] = windows[j][MARKER_BIT] & ^windows[j];
-      window_loopback[j] = windows[j] == LOOPBACK_FRAME;
-      at_lock[j] = present[j] && offsets[j] == lock_offset;
-      removal[j] = '0;
-      if (present[j] && !window_fit[j]) begin
-        removal[j][offsets[j]] = 1'b1;
+      at_lock[j] = present[j] && lock_distance == 3'(j + 1);
+      for (int i = 0; i < 8; i++) begin
+        removal[j][i] = present[j] && !window_fit[j] && bit_offset + 3'(j + 1) == 3'(i);
       end
     end
   end
@@ -123,42 +118,62 @@ module frame_aligner
   assign removed_late = (late[1] ? removal[1] : 8'd0) | (late[2] ? removal[2] : 8'd0);
   assign remaining = candidates & ~removed_early;
 
-  // While hunting, lock_offset holds the single candidate left by the previous round,
-  // and confirming says that there was one. A lock needs it again in the next round.
-  assign lock_now = round_end && confirming && remaining == 8'(1 << lock_offset);
-
-  // frames at the locked offset and at an offset locked in this cycle
+  // one candidate left, and its offset
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      window_good[j] = window_fit[j] | window_loopback[j];
-      lock_frames[j] = lock_now && late[j] && offsets[j] == lock_offset;
+    for (int i = 0; i < 4; i++) begin
+      pair_any[i] = remaining[2*i] | remaining[2*i+1];
+      pair_both[i] = remaining[2*i] & remaining[2*i+1];
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      quad_any[i] = pair_any[2*i] | pair_any[2*i+1];
+      quad_many[i] = pair_both[2*i] | pair_both[2*i+1] | (pair_any[2*i] & pair_any[2*i+1]);
     end
   end
 
-  assign frame_at = locked ? at_lock : lock_frames;
+  assign remaining_single = (quad_any[0] ^ quad_any[1]) & ~quad_many[0] & ~quad_many[1];
+  assign remaining_index[0] = remaining[1] | remaining[3] | remaining[5] | remaining[7];
+  assign remaining_index[1] = remaining[2] | remaining[3] | remaining[6] | remaining[7];
+  assign remaining_index[2] = quad_any[1];
 
+  // While hunting, lock_offset holds the single candidate left by the previous round,
+  // and confirming says that there was one. A lock needs it again in the next round.
+  assign lock_now = round_end && confirming && remaining_single && remaining_index == lock_offset;
+
+  // frames at the locked offset and at an offset locked in this cycle
+  assign frame_at = at_lock & ({3{locked}} | ({3{lock_now}} & late));
+  assign frame_found = |frame_at;
+
+  // The three windows have distinct offsets, so at most one is at the locked offset.
+  // It is checked before the hunt decides whether it is a frame. A marker of 1 rules
+  // out the loopback frame, and the loopback frame's data bits are the test pattern.
   always_comb begin
-    frame_next = '0;
-    frame_position_next = frame_position;
+    locked_window = '0;
+    locked_position = '0;
     for (int j = 0; j < 3; j++) begin
-      if (frame_at[j]) begin
-        frame_position_next = positions[j];
-        if (window_fit[j]) begin
-          frame_next = {STATUS_VALID, windows[j][FASTOR_BITS-1:0]};
-        end else if (window_loopback[j]) begin
-          frame_next = {STATUS_TEST, windows[j][FASTOR_BITS-1:0]};
-        end
+      if (at_lock[j]) begin
+        locked_window = locked_window | windows[j];
+        locked_position = locked_position | positions[j];
       end
     end
   end
 
+  assign locked_fit = |(at_lock & window_fit);
+  assign locked_good = locked_fit | locked_window == LOOPBACK_FRAME;
+  assign frame_bad = frame_found & ~locked_good;
+
+  assign frame_next[7:6] = !frame_found || !locked_good ? STATUS_NO_DATA : locked_fit ? STATUS_VALID : STATUS_TEST;
+  assign frame_next[FASTOR_BITS-1:0] = frame_found && locked_good ? locked_window[FASTOR_BITS-1:0] : '0;
+  assign frame_position_next = frame_found ? locked_position : frame_position;
+
   // loss of lock, with the bits after the failing frame starting a new hunt
   assign locked_frame = |at_lock;
-  assign locked_error = |(at_lock & ~window_good);
+  assign locked_error = locked_frame & ~locked_good;
   assign lose_lock = locked && locked_error && error_run == RUN_LIMIT;
 
   assign after_frame[1] = present[1] && at_lock[0];
   assign after_frame[2] = present[2] && (at_lock[0] || at_lock[1]);
+
   assign removed_after = (after_frame[1] ? removal[1] : 8'd0) | (after_frame[2] ? removal[2] : 8'd0);
 
   // hunt and lock state
@@ -188,23 +203,21 @@ module frame_aligner
         end
 
         if (round_end) begin
-          confirming <= single(remaining);
+          confirming <= remaining_single;
           candidates <= ~removed_late;
         end else begin
           candidates <= remaining;
         end
 
-        if (round_end && single(remaining)) begin
-          lock_offset <= index_of(remaining);
+        if (round_end && remaining_single) begin
+          lock_offset <= remaining_index;
         end
       end
 
       if (!locked) begin
-        error_run <= 2'(|(lock_frames & ~window_good));
-      end else if (locked_frame && !locked_error) begin
-        error_run <= 2'd0;
-      end else if (locked_error) begin
-        error_run <= error_run == RUN_LIMIT ? 2'd0 : error_run + 2'd1;
+        error_run <= 2'(frame_bad);
+      end else if (locked_frame) begin
+        error_run <= locked_error ? error_run + 2'd1 : 2'd0;
       end
     end
   end
@@ -216,7 +229,7 @@ module frame_aligner
       frame_byte <= '0;
       frame_position <= '0;
     end else begin
-      frame_valid <= |frame_at;
+      frame_valid <= frame_found;
       frame_byte <= frame_next;
       frame_position <= frame_position_next;
     end
@@ -226,6 +239,14 @@ module frame_aligner
   // and the threshold compare off the hunt path. A clear in that cycle wins.
   assign frame_error = frame_valid && frame_byte[7:6] == STATUS_NO_DATA;
   assign error_count_next = error_count == 16'hffff ? error_count : error_count + 16'd1;
+
+  // ripple compare with the threshold
+  always_comb begin
+    count_above[0] = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      count_above[i+1] = (error_count_next[i] & ~threshold[i]) | ((error_count_next[i] | ~threshold[i]) & count_above[i]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,7 +263,7 @@ module frame_aligner
         failed <= 1'b0;
       end else if (frame_error) begin
         error_count <= error_count_next;
-        if (threshold != 16'd0 && error_count_next >= threshold) begin
+        if (threshold != 16'd0 && count_above[16]) begin
           failed <= 1'b1;
         end
       end
@@ -309,6 +330,9 @@ module frame_aligner
 
   anchor_while_locked: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !anchor_pending || locked);
+
+  one_window_at_lock: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    at_lock == 3'd0 || (at_lock & (at_lock - 3'd1)) == 3'd0);
 
   one_frame_per_cycle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     frame_at == 3'd0 || (frame_at & (frame_at - 3'd1)) == 3'd0);
