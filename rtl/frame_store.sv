@@ -16,18 +16,17 @@ module frame_store #(
   output logic                   filled
 );
 
-  logic [15:0][31:0] slot_word;
-  logic [15:0][5:0]  slot_delay;
-
   logic [5:0]  write_base;
   logic [3:0]  write_link;
   logic        write_request;
   logic [7:0]  write_addr;
+  logic [31:0] write_word;
   logic [31:0] write_data;
 
   logic [1:0]  read_phase;
   logic [5:0]  read_crossing;
   logic [3:0]  read_link;
+  logic [5:0]  read_delay;
   logic [3:0]  read_number_next;
   logic        read_request;
   logic [7:0]  read_addr;
@@ -40,21 +39,22 @@ module frame_store #(
 
   logic [5:0]  fill_count;
 
-  // links padded to the sixteen slots
-  always_comb begin
-    slot_word = '0;
-    slot_delay = '0;
-    for (int j = 0; j < LINKS; j++) begin
-      slot_word[j] = pack_word[j];
-      slot_delay[j] = delay[j];
-    end
-  end
-
   // write slot
   // The request loaded in phase p belongs to slot p - 1 of the group whose word was
   // completed by the last commit, so phase 0 serves slot 3 of the crossing before.
   assign write_base = xing_count - ((xing_phase == 2'd0) ? 6'd7 : 6'd6);
   assign write_link = {xing_phase - 2'd1, write_base[1:0]};
+
+  // Link j is written from phase j div 4 + 1 with the count at j + 2 mod 4, or at j + 3 in
+  // phase 0. The select compares the counters as they are, without the subtraction.
+  always_comb begin
+    write_word = '0;
+    for (int j = 0; j < LINKS; j++) begin
+      if (xing_phase == 2'(j / 4 + 1) && xing_count[1:0] == 2'(j + ((j < 12) ? 2 : 3))) begin
+        write_word = pack_word[j];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,7 +64,7 @@ module frame_store #(
     end else begin
       write_request <= (32'(write_link) < LINKS);
       write_addr <= {write_link, write_base[5:2]};
-      write_data <= slot_word[write_link];
+      write_data <= write_word;
     end
   end
 
@@ -74,7 +74,18 @@ module frame_store #(
   assign read_phase = xing_phase + 2'd1;
   assign read_crossing = xing_count + ((xing_phase == 2'd3) ? 6'd1 : 6'd0);
   assign read_link = {read_phase, read_crossing[1:0]};
-  assign read_number_next = 4'(({read_crossing[5:2], 2'd0} + 6'd5 - slot_delay[read_link]) >> 2);
+
+  // Link j is read from phase j div 4 - 1 with the count at j mod 4, or at j - 1 in phase 3.
+  always_comb begin
+    read_delay = '0;
+    for (int j = 0; j < LINKS; j++) begin
+      if (xing_phase == 2'(j / 4 + 3) && xing_count[1:0] == 2'(j - ((j < 4) ? 1 : 0))) begin
+        read_delay = delay[j];
+      end
+    end
+  end
+
+  assign read_number_next = 4'(({read_crossing[5:2], 2'd0} + 6'd5 - read_delay) >> 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
