@@ -45,8 +45,9 @@ module frame_store #(
   assign write_base = xing_count - ((xing_phase == 2'd0) ? 6'd7 : 6'd6);
   assign write_link = {xing_phase - 2'd1, write_base[1:0]};
 
-  // Link j is written from phase j div 4 + 1 with the count at j + 2 mod 4, or at j + 3 in
-  // phase 0. The select compares the counters as they are, without the subtraction.
+  // The write request of link j is loaded in phase j div 4 + 1 with the count at j + 2 mod 4,
+  // or at j + 3 mod 4 in phase 0. The select compares the registered phase and count
+  // directly, so the subtraction above stays off the 32-bit multiplexer.
   always_comb begin
     write_word = '0;
     for (int j = 0; j < LINKS; j++) begin
@@ -75,7 +76,8 @@ module frame_store #(
   assign read_crossing = xing_count + ((xing_phase == 2'd3) ? 6'd1 : 6'd0);
   assign read_link = {read_phase, read_crossing[1:0]};
 
-  // Link j is read from phase j div 4 - 1 with the count at j mod 4, or at j - 1 in phase 3.
+  // The read request of link j is loaded in phase j div 4 - 1 with the count at j mod 4, or at
+  // j - 1 mod 4 in phase 3.
   always_comb begin
     read_delay = '0;
     for (int j = 0; j < LINKS; j++) begin

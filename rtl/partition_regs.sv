@@ -32,6 +32,7 @@ module partition_regs
   logic                     request_link_err;
   logic [5:0]               request_link;
   logic                     read_clk;
+  logic [15:0]              config_word;
   logic [7:0][3:0][15:0]    link_word;
   logic [7:0][15:0]         group_word;
   logic [31:0]              read_value;
@@ -84,7 +85,8 @@ module partition_regs
   always_comb begin
     link_word = '0;
     for (int l = 0; l < N; l++) begin
-      link_word[l / 4][l % 4] = request_addr[0] ? error_count[l] : {2'd0, phase[l], failed[l], locked[l], link_status[l], 2'd0, delay[l]};
+      config_word = {2'd0, phase[l], failed[l], locked[l], link_status[l], 2'd0, delay[l]};
+      link_word[l / 4][l % 4] = request_addr[0] ? error_count[l] : config_word;
     end
 
     for (int g = 0; g < 8; g++) begin
