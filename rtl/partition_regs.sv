@@ -32,9 +32,6 @@ module partition_regs
   logic                     request_link_err;
   logic [5:0]               request_link;
   logic                     read_clk;
-  logic [15:0]              config_word;
-  logic [7:0][3:0][15:0]    link_word;
-  logic [7:0][15:0]         group_word;
   logic [31:0]              read_value;
   logic                     write_strobe;
   logic [5:0]               delay_written;
@@ -80,24 +77,22 @@ module partition_regs
   assign request_link_err = !request_addr[6] && request_addr[0];
 
   // read data
-  // A link's word is picked within its group of four by address bits 2:1, then its group by
-  // bits 5:3, which maps to fewer cells than one select over all links.
   always_comb begin
-    link_word = '0;
-    for (int l = 0; l < N; l++) begin
-      config_word = {2'd0, phase[l], failed[l], locked[l], link_status[l], 2'd0, delay[l]};
-      link_word[l / 4][l % 4] = request_addr[0] ? error_count[l] : config_word;
-    end
-
-    for (int g = 0; g < 8; g++) begin
-      group_word[g] = link_word[g][request_addr[2:1]];
-    end
-
     read_value = '0;
     if (request_addr == 7'(REG_THRESHOLD)) begin
       read_value[15:0] = threshold;
-    end else if (!request_addr[6]) begin
-      read_value[15:0] = group_word[request_addr[5:3]];
+    end
+    for (int l = 0; l < N; l++) begin
+      if (request_link == 6'(l) && request_link_cfg) begin
+        read_value[5:0] = delay[l];
+        read_value[9:8] = link_status[l];
+        read_value[10] = locked[l];
+        read_value[11] = failed[l];
+        read_value[13:12] = phase[l];
+      end
+      if (request_link == 6'(l) && request_link_err) begin
+        read_value[15:0] = error_count[l];
+      end
     end
   end
 
