@@ -31,3 +31,48 @@ mutant-proofs:
 		fi; \
 	done
 	@test ! -e $(FORMAL_BUILD)/failed
+
+# Every partition unit that changed after release 1.3 is proven equal to its
+# release 1.3 version, which is read from that commit.
+RELEASE_1_3 := a1dec23
+RELEASE_1_3_RTL := $(FORMAL_BUILD)/release_1_3
+EQUIVALENCE_UNITS := $(patsubst equiv_%.eqy,%,$(notdir $(wildcard $(FORMAL_ROOT)/tests/formal/equiv_*.eqy)))
+EQUIVALENCE_TIMEOUT ?= 1200
+
+.PHONY: release-1-3-rtl equivalence equivalence-catch
+
+release-1-3-rtl:
+	rm -rf $(RELEASE_1_3_RTL)
+	mkdir -p $(RELEASE_1_3_RTL)
+	cd $(FORMAL_ROOT) && files=$$(git ls-tree --name-only $(RELEASE_1_3) rtl/) && test -n "$$files" && \
+		for file in $$files; do git show $(RELEASE_1_3):$$file > $(RELEASE_1_3_RTL)/$$(basename $$file) || exit 1; done
+
+# a proof passes only on eqy's own PASS line
+equivalence: release-1-3-rtl
+	@test -n "$(EQUIVALENCE_UNITS)" || { echo "FAIL  no tests/formal/equiv_*.eqy"; exit 1; }
+	@cd $(FORMAL_ROOT) && rm -f $(FORMAL_BUILD)/equiv_failed && for unit in $(EQUIVALENCE_UNITS); do \
+		log=$(FORMAL_BUILD)/equiv_$$unit.log; \
+		timeout $(EQUIVALENCE_TIMEOUT) eqy -j 4 -f -d $(FORMAL_BUILD)/equiv_$$unit tests/formal/equiv_$$unit.eqy > $$log 2>&1; \
+		rc=$$?; \
+		if [ $$rc -eq 0 ] && grep -q "DONE (PASS, rc=0)" $$log; then \
+			echo "pass  $$unit equals release 1.3"; \
+		else \
+			echo "FAIL  $$unit: eqy rc $$rc, see $$log"; \
+			echo x >> $(FORMAL_BUILD)/equiv_failed; \
+		fi; \
+	done
+	@test ! -e $(FORMAL_BUILD)/equiv_failed
+
+# The same set-up must fail on a unit that differs: release 1.3's tracker
+# against a copy with a hysteresis of 5.
+equivalence-catch: release-1-3-rtl
+	sed 's/HYSTERESIS = 8.d4;/HYSTERESIS = 8'"'"'d5;/' $(RELEASE_1_3_RTL)/phase_tracker.sv > $(FORMAL_BUILD)/phase_tracker_catch.sv
+	! cmp -s $(RELEASE_1_3_RTL)/phase_tracker.sv $(FORMAL_BUILD)/phase_tracker_catch.sv
+	@cd $(FORMAL_ROOT) && log=$(FORMAL_BUILD)/equiv_catch.log; \
+		timeout $(EQUIVALENCE_TIMEOUT) eqy -j 4 -f -d $(FORMAL_BUILD)/equiv_catch tests/formal/catch_hysteresis.eqy > $$log 2>&1; \
+		rc=$$?; \
+		if [ $$rc -ne 0 ] && grep -q "DONE (FAIL" $$log; then \
+			echo "pass  a tracker with another hysteresis is not equal (eqy rc $$rc)"; \
+		else \
+			echo "FAIL  the changed tracker was not caught: eqy rc $$rc, see $$log"; exit 1; \
+		fi

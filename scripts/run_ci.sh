@@ -71,6 +71,8 @@ run antenna_cases make antenna-strict-cases
 run handoff_cases make handoff-cases
 run eco_compare_cases make eco-compare-cases
 run mutant_proofs make mutant-proofs
+run equivalence make equivalence
+run equivalence_catch make equivalence-catch
 run early_link_partition make early-link_partition
 verdict early_link_partition
 run netlist_sesheke_laf make netlist-sesheke_laf
