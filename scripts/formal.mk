@@ -61,6 +61,15 @@ equivalence: release-1-3-rtl
 			echo x >> $(FORMAL_BUILD)/equiv_failed; \
 		fi; \
 	done
+	@cd $(FORMAL_ROOT) && log=$(FORMAL_BUILD)/frame_kinds.log; \
+		timeout $(EQUIVALENCE_TIMEOUT) sby -f -d $(FORMAL_BUILD)/frame_kinds tests/formal/aligner_frame_kinds.sby kinds > $$log 2>&1; \
+		rc=$$?; \
+		if [ $$rc -eq 0 ] && grep -q "DONE (PASS, rc=0)" $$log; then \
+			echo "pass  the aligner makes only the delay line proof's three kinds of frame"; \
+		else \
+			echo "FAIL  frame kinds: sby rc $$rc, see $$log"; \
+			echo x >> $(FORMAL_BUILD)/equiv_failed; \
+		fi
 	@test ! -e $(FORMAL_BUILD)/equiv_failed
 
 # The same set-up must fail on a unit that differs: release 1.3's tracker
@@ -75,4 +84,12 @@ equivalence-catch: release-1-3-rtl
 			echo "pass  a tracker with another hysteresis is not equal (eqy rc $$rc)"; \
 		else \
 			echo "FAIL  the changed tracker was not caught: eqy rc $$rc, see $$log"; exit 1; \
+		fi
+	@cd $(FORMAL_ROOT) && log=$(FORMAL_BUILD)/frame_kinds_catch.log; \
+		timeout $(EQUIVALENCE_TIMEOUT) sby -f -d $(FORMAL_BUILD)/frame_kinds_catch tests/formal/aligner_frame_kinds.sby catch > $$log 2>&1; \
+		rc=$$?; \
+		if [ $$rc -eq 2 ] && grep -q "DONE (FAIL" $$log; then \
+			echo "pass  the frame kinds without the test pattern fail (sby rc $$rc)"; \
+		else \
+			echo "FAIL  the frame kinds catch did not fail: sby rc $$rc, see $$log"; exit 1; \
 		fi
