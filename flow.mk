@@ -161,6 +161,12 @@ $(PARTITION_STUB): $(RTL.link_partition)
 
 $(BUILD)/link_partition/synth_cells.txt: $(BUILD)/link_partition/synth.done ;
 
+# cells, flip-flops, area and the largest cones per unit of the partition
+.PHONY: unit-area
+unit-area: $(BUILD)/link_partition/synth.done
+	$(PYTHON) $(FLOW)/lib/unit_area.py $(BUILD)/link_partition/synth.v \
+		$(BUILD)/link_partition/reports/ihp-sg13g2/link_partition/base/synth_stat.txt
+
 # partition hand-off views for the top, from the routed partition: LEF and
 # a timing view per corner, each corner in an OpenROAD session of its own,
 # since with several loaded the fast view gets the slow clock-to-output;

@@ -114,8 +114,12 @@ every cycle. Sample 0 is the earliest.
 Transitions
   A transition at sample i (0 to 7) is a difference between sample i and the
   sample before it (for i = 0, sample 7 of the previous word). It counts for
-  position i mod 4. Each link has four 7-bit transition counters, one for
-  each position.
+  position i mod 4. Each link counts the transitions of each position in a
+  6-bit counter. The counters are kept by their offset from the phase, which
+  moves only when they restart, so the edge position's count is always
+  offset 2. A count gains at most two a cycle over a 32-cycle window,
+  so a stored count holds at most 62, and only the totals of a window's
+  last cycle, which are never stored, reach 64.
 
 Phase
   The phase p (0 to 3) is the sample position at which bits are taken. In a
@@ -223,7 +227,10 @@ bits 7:6, so the status is delayed with the bits.
 
 Retiming
   The aligner writes each frame into one of four entries of a retiming
-  buffer, entry T mod 4, with a presence flag. In the first cycle of
+  buffer, entry T mod 4, with a presence flag. An entry holds bits 6:0 of
+  the frame. The aligner makes only three kinds of frame (valid, test
+  pattern and no data as 0), so bit 7 is rebuilt at the commit as bit 0
+  with bit 6 clear. In the first cycle of
   crossing T + 3 the entry of tag T is committed into the packing register,
   and its flag is cleared. An entry without a frame commits as no data (bits
   0). A second frame with the same tag replaces the first, so the later one
@@ -560,4 +567,29 @@ display after a cut    The partition's case ``partition_cut`` failed    one inpu
                        that section states. The map never showed the
                        load, since it shows no data in the re-phased
                        crossing.
+mapping                Release 1.3's partition held 46,377 logic        partition 46,377 to 33,409
+                       cells against 34,000 (run 47). The stock ABC     logic cells, top 10,809 to
+                       area script mapped wide selects into trees of    7,150; RTL unchanged
+                       two-input cells. Synthesis now maps with
+                       Yosys' own script for a Liberty library.
+tracker counts         The edge select, the six pairwise compares and   53 to 49 flip-flops and 377 to
+                       the four margin compares were 447 of the         295 logic cells a link
+                       tracker's 515 combinational cells (run 47). The
+                       counts are kept by their offset from the
+                       phase, so the edge count is always offset 2,
+                       and in 6 bits (section Phase tracker).
+retiming entries       The delay line's 140 flip-flops were the         140 to 136 flip-flops a link
+                       largest share of the area (run 47). An entry
+                       keeps bits 6:0, and bit 7 is rebuilt at the
+                       commit (section Delay line, Retiming).
+aligner windows        The hunt checked three windows for a frame and   648 to 601 logic cells a link
+                       formed three offsets by addition (run 47).
+                       Only the window at the locked offset is taken
+                       for the frame, offsets are compared without
+                       adders, and the lock test encodes the single
+                       candidate with an OR.
+store selects          The write word and the read delay were picked    store area 12,837 to
+                       through a subtraction and a padded 16-slot       11,104 um2 each
+                       array (run 47). Each link's term is now
+                       decoded from the registered phase and count.
 =====================  ===============================================  ===============================
