@@ -152,6 +152,14 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
 46   top, release 1.3      sign-off    +0.299    0         +0.093    -         0    308,550      r46_release_1_3.rst
 46   both levels           release     +0.492,   -         +0.061,   -         -    -            r46_release_1_3.rst
                            runs        +0.299              +0.093
+47   partition, release    synthesis   -         -         -         -         -    785,971      r47_area_breakdown.rst
+     1.3, by unit
+48   partition, new        global      -         -         -         45        -    -            r48_mapping_trial.rst
+     mapping               route
+49   partition, area plan  synthesis   -         -         -         -         -    682,898      r49_area_plan_trials.rst
+49   partition, area plan  global      +0.060    0         +0.035    0         -    737,583      r49_area_plan_trials.rst
+                           route
+50   partition, N = 32     synthesis   -         -         -         -         -    903,118      r50_trial_n32.rst
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -229,4 +237,9 @@ Run 46 is release 1.3, ``make -j2 signoff`` of commit a1dec23 from a
 fresh clone started at the beginning of a session, with its release runs,
 the hand-off views and the documents' tables built from its layouts. A
 first start of that flow, at commit e8f642a, ended with its machine before
-any result, and is not counted.
+any result, and is not counted. Run 47 counts release 1.3's partition by unit, register
+and cone, and its area is the synthesis' with scan. Run 48 is ``make -j2
+signoff`` of the new ABC mapping alone, stopped by the partition's global
+route. Run 49 takes the area plan's changes through synthesis and then the
+partition to its global route, with the trials that followed, and run 50 is
+a synthesis at 32 links for the record.

@@ -101,3 +101,9 @@ files = ["tb/link_partition_tb.sv"]
 plusargs = ["+test=model_case +case=partition", "+test=model_case +case=partition_lock",
             "+test=model_case +case=partition_even +threshold=1", "+test=model_case +case=partition_odd",
             "+test=model_case +case=partition_cut"]
+
+# error counting, masking and clear at threshold 5, and the reset bypass in test mode
+[[extra_bench]]
+top = "partition_checks_tb"
+files = ["tests/partition_checks_tb.sv"]
+plusargs = ["+test=errors", "+test=scan_reset"]
