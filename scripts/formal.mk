@@ -4,7 +4,8 @@ PYTHON ?= python3
 
 # Each task of the miter ends with the given result, and a failing task fails
 # on the named assertion, not on an induction helper.
-MUTANT_PROOFS := m0:PASS m29:PASS m101:PASS bad_tag:FAIL:tag_equal a3:FAIL:tag_equal_with_frame no_reload:FAIL:locked_equal
+MUTANT_PROOFS := m0:PASS m29:PASS m101:PASS bad_tag:FAIL:tag_equal a3:FAIL:tag_equal_with_frame no_reload:FAIL:locked_equal \
+	pair3:FAIL:locked_equal quad0:FAIL:locked_equal
 MUTANT_PROOF_TIMEOUT ?= 900
 
 .PHONY: mutant-proofs
@@ -84,6 +85,21 @@ equivalence-catch: release-1-3-rtl
 			echo "pass  a tracker with another hysteresis is not equal (eqy rc $$rc)"; \
 		else \
 			echo "FAIL  the changed tracker was not caught: eqy rc $$rc, see $$log"; exit 1; \
+		fi
+	@# release 1.4's tracker with the tie rule's phase[1] stuck at 1, which the
+	@# partition's mutant draw left alive, against release 1.3's
+	sed "s/(totals\[1\] == totals\[0\] \&\& phase == 2'd3)/(totals[1] == totals[0] \&\& {1'b1, phase[0]} == 2'd3)/" \
+		$(FORMAL_ROOT)/rtl/phase_tracker.sv > $(FORMAL_BUILD)/phase_tracker_tie.sv
+	! cmp -s $(FORMAL_ROOT)/rtl/phase_tracker.sv $(FORMAL_BUILD)/phase_tracker_tie.sv
+	sed 's#rtl/phase_tracker.sv#build/formal/phase_tracker_tie.sv#' $(FORMAL_ROOT)/tests/formal/equiv_phase_tracker.eqy \
+		> $(FORMAL_BUILD)/catch_tie.eqy
+	@cd $(FORMAL_ROOT) && log=$(FORMAL_BUILD)/equiv_catch_tie.log; \
+		timeout $(EQUIVALENCE_TIMEOUT) eqy -j 4 -f -d $(FORMAL_BUILD)/equiv_catch_tie $(FORMAL_BUILD)/catch_tie.eqy > $$log 2>&1; \
+		rc=$$?; \
+		if [ $$rc -ne 0 ] && grep -q "DONE (FAIL" $$log; then \
+			echo "pass  the tracker with its tie rule's mutant is not equal (eqy rc $$rc)"; \
+		else \
+			echo "FAIL  the tracker's tie mutant was not caught: eqy rc $$rc, see $$log"; exit 1; \
 		fi
 	@cd $(FORMAL_ROOT) && log=$(FORMAL_BUILD)/frame_kinds_catch.log; \
 		timeout $(EQUIVALENCE_TIMEOUT) sby -f -d $(FORMAL_BUILD)/frame_kinds_catch tests/formal/aligner_frame_kinds.sby catch > $$log 2>&1; \

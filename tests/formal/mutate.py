@@ -34,6 +34,17 @@ MUTANTS = {
         "hunt_bits <= 6'(after_frame[1]) + 6'(after_frame[2]); end else if (locked) begin "
         "candidates <= round_end ? ~removed_late : remaining;",
     ),
+    # survivors of release 1.4's top draw: the single-candidate test takes
+    # two candidates in offsets 6 and 7 (mutant 103), or several in offsets
+    # 0 to 3 (mutant 28), for one
+    'pair3': (
+        "quad_many[i] = pair_both[2*i] | pair_both[2*i+1] | (pair_any[2*i] & pair_any[2*i+1]);",
+        "quad_many[i] = pair_both[2*i] | ((i == 1) ? 1'b0 : pair_both[2*i+1]) | (pair_any[2*i] & pair_any[2*i+1]);",
+    ),
+    'quad0': (
+        "assign remaining_single = (quad_any[0] ^ quad_any[1]) & ~quad_many[0] & ~quad_many[1];",
+        "assign remaining_single = (quad_any[0] ^ quad_any[1]) & ~quad_many[1];",
+    ),
     # as m101, and a loss of lock no longer reloads the candidates
     'no_reload': [
         (
