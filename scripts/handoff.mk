@@ -26,8 +26,10 @@ HANDOFF_SCALE.slow = 1.12
 HANDOFF_SCALE.typ = 1.0
 HANDOFF_SCALE.fast = 0.88
 
-HANDOFF_SIZE.link_partition = 1209.6 1451.52
-HANDOFF_SIZE.sesheke_laf = 4989.6 1663.2
+# the outline that flow/lib/outline.py gave the floorplan, which the GDS must measure
+outline_size = $(shell awk '$$1 == "export" && $$2 == "DIE_AREA" {print $$6, $$7}' $(BUILD)/$(1)/outline.mk)
+HANDOFF_SIZE.link_partition = $(call outline_size,link_partition)
+HANDOFF_SIZE.sesheke_laf = $(call outline_size,sesheke_laf)
 # the SRAM's GDS holds empty cells, which the flow's merge allows too
 HANDOFF_ALLOW_EMPTY = RM_IHPSG13_2P_BITKIT_16x2_.*
 HANDOFF_BLOCK_GDS.sesheke_laf = $(HANDOFF_BUILD)/link_partition/link_partition.gds
