@@ -544,6 +544,18 @@ most of its sinks, and its sinks on any other side get a buffer of their
 own there, driven from the same net. A tree net that still has pins on two
 sides of an SRAM routes round the pair's west end, so its driver becomes a
 16x buffer.
+The buffers that end up in the channel between the SRAMs, which clock the
+stores' registers there, are then fed from the channel's west mouth
+instead: from the net that the SRAM branch taps, through a chain of
+``sg13g2_buf_8`` stages at the mouth and one feed buffer for every eight of
+them. The chain takes as many stages as bring the channel's registers
+nearest 0.11 ns before the mean on the placement estimate, since the routes
+in and round the congested channel run longer than the estimate (run 53:
++0.041 ns on the estimate, +0.155 ns on the global routes, with six
+stages of about 0.09 ns). Fed from their parents south
+of the lower SRAM, they had been clocked 0.26 ns after the mean on the
+extraction of run 51, since those nets run round the pair's west end,
+which the estimate does not see.
 Each gated subtree's first buffer stands beside its clock gate, so that the
 gate's weak output drives no long wire.
 

@@ -364,6 +364,142 @@ $root_buffer setPlacementStatus PLACED
 estimate_parasitics -placement
 utl::info FLW 983 "root buffer $::env(CLOCK_PIN_BUFFER) at the clock pin ([format %.1f $root_x], [format %.1f $root_y])"
 
+# channel feed
+# Tree buffers in the channel between the SRAMs are fed by nets that run
+# round the pair's west end, which the placement estimate does not see: in
+# run 51 the stores' registers there were clocked 0.26 ns after the mean on
+# the extraction, and the spread was 0.400 ns. They are fed instead from a
+# chain at the channel's mouth, on the net that the SRAM branch taps, with
+# as many stages as bring their registers nearest the mean. The routes in
+# and round the channel run longer than the estimate: in run 53's trial,
+# with six stages, the channel's registers read +0.041 ns about the mean on
+# the estimate and +0.155 ns on the global routes, so the chain aims at
+# 0.11 ns early on the estimate.
+set channel_aim -0.11
+lassign [lsort -real -index 1 $::sram_boxes] lower_box upper_box
+set channel_y0 [lindex $lower_box 3]
+set channel_y1 [lindex $upper_box 1]
+set channel_buffers {}
+foreach inst [[laf_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST) || [$inst getName] eq "sram_clock_branch"} {
+    continue
+  }
+  lassign [box_of_inst $inst] x0 y0 x1 y1
+  if {$x0 < $::sram_west || $y0 < $channel_y0 || $y1 > $channel_y1} {
+    continue
+  }
+  # dummy loads of the tree builder drive nothing
+  set out_net [[$inst findITerm X] getNet]
+  if {$out_net eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
+    continue
+  }
+  set clocks_registers 0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set clocks_registers 1
+    }
+  }
+  if {$clocks_registers && [is_ungated_tree_buffer $inst]} {
+    lappend channel_buffers $inst
+  }
+}
+
+proc channel_offset {buffers} {
+  lassign [::clock_arrival::measure core_clk] name registers means
+  set arrivals [dict create]
+  dict for {pin corners} $registers {
+    dict set arrivals [sta::get_full_name $pin] [dict get $corners slow]
+  }
+  set times {}
+  foreach buffer $buffers {
+    foreach pin [registers_below [[$buffer findITerm X] getNet]] {
+      if {[dict exists $arrivals $pin]} {
+        lappend times [dict get $arrivals $pin]
+      }
+    }
+  }
+  return [expr {1e9 * ([tcl::mathop::+ {*}$times] / [llength $times] - [dict get $means slow])}]
+}
+
+if {[llength $channel_buffers]} {
+  set before [channel_offset $channel_buffers]
+  set mouth_x [expr {$::sram_west - 15.0}]
+  set mouth_y [expr {($channel_y0 + $channel_y1) / 2}]
+  set feed_cell [[ord::get_db] findMaster sg13g2_buf_8]
+
+  # one feed buffer for every eight channel buffers, beside them
+  set feeds {}
+  set max_fanout $::env(MAX_FANOUT)
+  set sorted [lsort -command {apply {{a b} {expr {[lindex [box_of_inst $a] 0] < [lindex [box_of_inst $b] 0] ? -1 : 1}}}} $channel_buffers]
+  for {set first 0} {$first < [llength $sorted]} {incr first $max_fanout} {
+    set group [lrange $sorted $first [expr {$first + $max_fanout - 1}]]
+    set index [llength $feeds]
+    set feed [odb::dbInst_create [laf_block] $feed_cell channel_feed_$index]
+    set feed_net [odb::dbNet_create [laf_block] channel_feed_net_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm X] connect $feed_net
+    lassign [centroid [lmap buffer $group {lassign [box_of_inst $buffer] x0 y0 x1 y1; list $x0 $y0}]] x y
+    $feed setLocation [dbu $x] [dbu $y]
+    $feed setPlacementStatus PLACED
+    foreach buffer $group {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed_net
+    }
+    lappend feeds $feed
+  }
+
+  # the chain, one stage at a time, until the channel reaches the aim
+  set source [[[[laf_block] findInst sram_clock_branch] findITerm A] getNet]
+  foreach feed $feeds {
+    [$feed findITerm A] connect $source
+  }
+  set stages {}
+  set best_stages 0
+  set best_error 1e9
+  for {set stage 0} {$stage <= 8} {incr stage} {
+    estimate_parasitics -placement
+    set offset [channel_offset $channel_buffers]
+    utl::info FLW 929 "channel feed with $stage stages: channel registers [format %+.3f $offset] ns about the mean"
+    if {abs($offset - $channel_aim) < $best_error} {
+      set best_stages $stage
+      set best_error [expr {abs($offset - $channel_aim)}]
+    }
+    if {$offset >= $channel_aim || $stage == 8} {
+      break
+    }
+    # one more stage in front of the feed buffers
+    set input [[[lindex $feeds 0] findITerm A] getNet]
+    set buffer [odb::dbInst_create [laf_block] $feed_cell channel_chain_$stage]
+    $buffer setLocation [dbu $mouth_x] [dbu $mouth_y]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [laf_block] channel_chain_net_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    foreach feed $feeds {
+      [$feed findITerm A] disconnect
+      [$feed findITerm A] connect $net
+    }
+    lappend stages $buffer
+  }
+
+  # back to the best count of stages
+  while {[llength $stages] > $best_stages} {
+    set last [lindex $stages end]
+    set stages [lrange $stages 0 end-1]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm X] getNet]
+    foreach feed $feeds {
+      [$feed findITerm A] disconnect
+      [$feed findITerm A] connect $input
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+  }
+  estimate_parasitics -placement
+  utl::info FLW 928 "[llength $channel_buffers] channel buffers fed through [llength $feeds] feed buffers and $best_stages stages from the SRAM branch's tap: [format %+.3f $before] to [format %+.3f [channel_offset $channel_buffers]] ns about the mean"
+}
+
 # setup, in the functional mode as sign-off times it
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
