@@ -160,6 +160,12 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
 49   partition, area plan  global      +0.060    0         +0.035    0         -    737,583      r49_area_plan_trials.rst
                            route
 50   partition, N = 32     synthesis   -         -         -         -         -    903,118      r50_trial_n32.rst
+51   partition, release    detailed    +0.270    0         -0.096    -         0    -            r51_release_1_4_start.rst
+     1.4, first start      route
+52   partition, release    global      +0.060    0         +0.035    0         -    -            r52_release_1_4_restart.rst
+     1.4, second start     route
+53   partition, channel    global      +0.060    0         +0.038    0         -    -            r53_channel_feed.rst
+     feed                  route
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -242,4 +248,9 @@ and cone, and its area is the synthesis' with scan. Run 48 is ``make -j2
 signoff`` of the new ABC mapping alone, stopped by the partition's global
 route. Run 49 takes the area plan's changes through synthesis and then the
 partition to its global route, with the trials that followed, and run 50 is
-a synthesis at 32 links for the record.
+a synthesis at 32 links for the record. Runs 51 and 52 are the first two
+starts of release 1.4's ``make -j2 signoff``: the first stopped at the
+partition's GDS check, whose outline was still the freeze's, and the
+second was stopped at the partition's global routes when run 53's trials
+of the tree's repair step led to a fix of the SRAM channel's clock. Run
+51's row is the flow's own timing of its routed partition before the ECO.
