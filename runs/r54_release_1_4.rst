@@ -12,7 +12,7 @@ before the mean::
     [INFO FLW-0928] 14 channel buffers fed through 2 feed buffers and 4 stages from the SRAM branch's tap: +0.035 to -0.144 ns about the mean
 
 This record was written while the run went on, and ends where the run
-stood at 18:30 UTC.
+stood at 18:55 UTC.
 
 Partition
 ---------
@@ -46,11 +46,20 @@ those late error counters (``g_link[14].u_delay/g_pack[0].pack_byte[3]`` to
 ``u_store0/word_addr[4]``. The ECO mended them, 55 cells and 1,321 nets
 routed again, to hold +0.033 ns and setup +0.184 ns on its own timer, but
 its route left 17 markers (Metal2 spacing and shorts) and three antenna
-nets, and its three rounds of antenna repair took the markers to 59, 70
-and then 74 while their routes were running. Where the ECO's check round
-fails, the flow keeps the routed layout, whose hold misses by 22 ps, and
-sign-off then fails the partition.
+nets, and its three rounds of antenna repair ended with 59, 70 and 78.
+Its check round ended at 18:55::
 
-Not run at the time of writing: the end of the ECO, the partition's
-sign-off and release bars, and the whole top. Run 54 therefore does not
+    fail: the round failed, the routed layout stands (build/link_partition/eco.log)
+    largest error 10 ps, allowed 50 ps
+    failed at sign-off: routing rules/Metal_Spacing/Metal2, routing rules/Short/Metal2, routing rules/Short/Metal3, routing shorts
+    router not clean: repair route: 17 markers, antenna route: 59 markers, antenna route: 70 markers, antenna route: 78 markers
+
+The markers are shorts and spacing on Metal2 between aligner nets next to
+the ECO's new cells in the link front ends (for example link 21's
+``hunt_bits[0]`` and ``hunt_bits[1]``), not in the channel. The flow keeps
+the routed layout, whose hold misses by 22 ps, so sign-off will fail the
+partition.
+
+Not run at the time of writing: the partition's sign-off and release bars,
+and the whole top. Run 54 therefore does not
 give release 1.4, and release 1.3 stays the current release.
