@@ -578,7 +578,10 @@ foreach gate [[laf_block] getInsts] {
     if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] >= -0.15} {
       break
     }
-    set name [string map {/ _ [ _ ] _} [$gate getName]]_clock_delay_$count
+    # The name keeps no escape or dot: run 54's extraction wrote
+    # u_map_g_slice\_0\_\.u_gate_u_cell_clock_delay_0_net, which its own
+    # reader then refused (STA-1670).
+    set name [string map {\\ "" / _ [ _ ] _ . _} [$gate getName]]_clock_delay_$count
     set delay [insert_clock_buffer $name $sink [expr {$x0 - 4.0}] $y0]
     set sink [$delay findITerm A]
     estimate_parasitics -placement
@@ -608,7 +611,7 @@ dict for {pin corners} $registers {
   }
   lassign [box_of_inst [$sink getInst]] x0 y0 x1 y1
   for {set count 0} {$count < 3 && $offset < -0.15} {incr count} {
-    set name [string map {/ _ [ _ ] _ $ _} [get_full_name $register]]_clock_delay_$count
+    set name [string map {\\ "" / _ [ _ ] _ $ _ . _} [get_full_name $register]]_clock_delay_$count
     set delay [insert_clock_buffer $name $sink [expr {$x1 + 1.0}] $y0]
     set sink [$delay findITerm A]
     estimate_parasitics -placement
