@@ -166,8 +166,10 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
      1.4, second start     route
 53   partition, channel    global      +0.060    0         +0.038    0         -    -            r53_channel_feed.rst
      feed                  route
-54   partition, release    detailed    +0.227    0         -0.022    -         0    -            r54_release_1_4.rst
-     1.4, third start      route
+54   partition, release    sign-off    +0.227    0         -0.022    -         0    799,650      r54_release_1_4.rst
+     1.4, third start
+54   top, release 1.4,     global      +0.130    0         +0.078    0         -    -            r54_release_1_4.rst
+     third start           route
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -255,5 +257,7 @@ starts of release 1.4's ``make -j2 signoff``: the first stopped at the
 partition's GDS check, whose outline was still the freeze's, and the
 second was stopped at the partition's global routes when run 53's trials
 of the tree's repair step led to a fix of the SRAM channel's clock. Run
-51's row is the flow's own timing of its routed partition before the ECO,
-and so is run 54's, the third start, whose ECO left routing markers.
+51's row is the flow's own timing of its routed partition before the ECO.
+Run 54, the third start, failed the partition's sign-off on hold and SRAM
+pin slew after its ECO's route left markers, and its top stopped at its
+final report.
