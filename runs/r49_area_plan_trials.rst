@@ -36,14 +36,14 @@ reset), and ``make equivalence-catch`` fails both set-ups on a changed
 unit. ``signoff run --only lock,design,bench,coverage,mutants`` passed at
 both levels (run on commit e47d7c4 with the two extra benches):
 
-======================  ===================  ===================
-figure                  link_partition       sesheke_laf
-======================  ===================  ===================
-lines covered           100% (366 of 366)    99.674% (611 of 613)
-branches covered        99.338% (150 of 151) 99.293% (281 of 283)
-mutants caught          28 of 30             27 of 30
-control mutants caught  20 of 20             19 of 20
-======================  ===================  ===================
+======================  ====================  ====================
+figure                  link_partition        sesheke_laf
+======================  ====================  ====================
+lines covered           100% (366 of 366)     99.674% (611 of 613)
+branches covered        99.338% (150 of 151)  99.293% (281 of 283)
+mutants caught          28 of 30              27 of 30
+control mutants caught  20 of 20              19 of 20
+======================  ====================  ====================
 
 Release 1.3 had 100% and 98.684% (partition) and 99.358% and 98.592%
 (top). Before the extra benches the same RTL had 98.675% of the

@@ -15,21 +15,20 @@ Run 53 tried the tree's repair step (``cts_repair.tcl``) on run 49's
 placement in a worktree, each trial through the tree and the global routes
 on eight threads. Figures are those of the flow's own timing report.
 
-=========================================  ==========  ==========  ==========
-trial                                      spread      spread      setup,
-                                           after the   on the      global
-                                           tree (ns)   global      routes
-                                                       routes (ns) (ns)
-=========================================  ==========  ==========  ==========
-none (run 49)                              0.236       0.374       +0.060
-nearest tree net west of the SRAMs         0.597       not run     -
-the same, up to 0.1 ns earlier than the    0.320       0.355       +0.066
+=========================================  ===========  ============  ===========
+trial                                      spread       spread on     setup,
+                                           after the    the global    global
+                                           tree (ns)    routes (ns)   routes (ns)
+=========================================  ===========  ============  ===========
+none (run 49)                              0.236        0.374         +0.060
+nearest tree net west of the SRAMs         0.597        not run       -
+the same, up to 0.1 ns earlier than the    0.320        0.355         +0.066
 buffer's own parent
-the same, late groups moved again at the   0.447       not run     -
+the same, late groups moved again at the   0.447        not run       -
 end of the step
-chain at the mouth on the SRAM branch's    0.272       0.327       +0.060
+chain at the mouth on the SRAM branch's    0.272        0.327         +0.060
 tap, six stages
-=========================================  ==========  ==========  ==========
+=========================================  ===========  ============  ===========
 
 The first three drove each channel buffer from another net of the ungated
 tree whose driver stands west of the SRAMs. Those nets differ in arrival by
