@@ -279,9 +279,15 @@ size other than 32 bits, unaligned address, or core     1, with ``hresp`` high  
 in reset when the transfer starts
 core reset during the data phase                        ``hresp`` rises two or three  ERROR
                                                         hclk cycles after the pin
-transfer at the third hclk edge after ``hresetn``       one more than above, or 3,    as above
-rises                                                   the last with ``hresp``
-                                                        high, with the core in reset
+transfer at the third hclk edge after ``hresetn``       register transfers one more   as above
+rises                                                   than above, or 3, the last
+                                                        with ``hresp`` high, with
+                                                        the core in reset; a size or
+                                                        alignment error is answered
+                                                        at once, as above
+transfer at the fourth hclk edge after ``hresetn``      as above, or 2, the last      as above
+rises                                                   with ``hresp`` high, with
+                                                        the core in reset
 ======================================================  ============================  ========
 
 The bench's reset tests printed 10 wait states for writes to a top register,

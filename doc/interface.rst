@@ -123,7 +123,8 @@ link L of that partition (0 to N - 1) has two registers in it.
 name             address                 access  reset     contents
 ===============  ======================  ======  ========  ===================================
 ID               0x000                   RO      4C414631  block identifier
-CTRL             0x004                   WO      0         bit 0 CAL_GO: 1 starts a calibration
+CTRL             0x004                   WO      0         bit 0 CAL_GO: 1 starts a calibration;
+                                                           reads 0
 STATUS           0x008                   R/W1C   0         bit 0 CAL_BUSY (RO), bit 1 REPHASED
 LINKS            0x00C                   RO      4N        number of links
 MASK[k]          0x100 + 4k, k < 3N/4    RW      0         bit i masks map bit 32k + i
@@ -159,6 +160,8 @@ LINK_ERR write and an error of the same link    the write wins: count 0, link no
 in the same cycle                               that error is not counted
 LINK_ERR write in the cycle the count reaches   the write wins: the link is not masked
 the threshold
+LINK_ERR write and a commit of the same link    the commit shows failed
+in the same cycle
 THRESHOLD write below a link's current count    that link is masked at its next error frame
 DELAY write during traffic                      the new delay is used from the next display.
                                                 A cut by k crossings skips k crossings. A raise
@@ -188,5 +191,7 @@ transfer at the second hclk edge after          not allowed: the slave's logic i
 ``hresetn`` rises, or earlier                   and does not see it
 transfer from the third hclk edge after         waits until the core-in-reset flag is valid
 ``hresetn`` rises                               (fifth edge), then ERROR without effect if the
-                                                core domain is in reset, else done normally
+                                                core domain is in reset, else done normally; a
+                                                size or alignment error is answered at once,
+                                                as above
 ==============================================  ================================================

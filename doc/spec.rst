@@ -97,7 +97,9 @@ high in the cycle in which ``xing_phase`` shows the 0 of a re-phased crossing.
 ``xing_phase`` and ``xing_rephase`` come from registers at the top.
 
 Each partition numbers crossings with its own 6-bit counter, which is 0 after
-reset and advances when ``xing_phase`` is 0 at its port. Its own reset does not enter the crossing timing, so
+reset and advances when ``xing_phase`` is 0 at its port, so on the
+registered phase the crossing of pin cycle r (section Resets, Start-up) is
+partition crossing 1. Its own reset does not enter the crossing timing, so
 partitions that leave reset in different cycles still agree on the phase.
 
 The chip map for crossing Y appears at the pins three cycles after the first
@@ -169,16 +171,16 @@ Hunt
   all eight offsets as candidates, and each window whose marker is not 1 or
   whose parity is even removes its offset. The aligner locks when two
   consecutive rounds both end with exactly one candidate, and it is the same
-  offset. A round that starts with bits from before reset, from a link that
-  has just started or from a loss of lock can leave a single wrong offset,
-  and the second round does not repeat it. A link whose frames are the same
-  in every crossing (a stuck fast-OR bit, for example) keeps several
-  candidates and never locks, which is safer than a lock at a wrong offset.
-  Rounds start at reset and at loss of lock, and a link locks at the
-  earliest after 128 bits (16 crossings). While hunting, the link status is
-  no data. A loopback frame in a round removes the true offset from that
-  round, so a link that receives loopback frames more often than every
-  eighth crossing does not lock.
+  offset. The shift register is cleared at reset. A round that starts with the
+  cleared register, from a link that has just started or from a loss of lock
+  can leave a single wrong offset, and the second round does not repeat it. A
+  link whose frames are the same in every crossing (a stuck fast-OR bit, for
+  example) keeps several candidates and never locks, which is safer than a
+  lock at a wrong offset. Rounds start at reset and at loss of lock, and a
+  link locks at the earliest after 128 bits (16 crossings). While hunting, the
+  link status is no data. A loopback frame in a round removes the true offset
+  from that round, so a link that receives loopback frames more often than
+  every eighth crossing does not lock.
 
 Lock
   When locked, the window at the locked offset is a frame. A frame with
@@ -192,11 +194,12 @@ Lock
 Masking
   When the error counter reaches the partition's threshold (``THRESHOLD``,
   reset value 64; 0 turns masking off), the link is masked and its status is
-  failed in every crossing committed from then on. Because the mask acts at
-  the commit, up to three crossings before the tag of the frame that reached
-  the threshold can also show failed. Only a write to the link's
-  ``LINK_ERR`` register clears the counter and the mask. Lock and hunt go on
-  while the link is masked.
+  failed in every crossing committed from then on. The error is counted at the
+  edge that writes the frame's retiming entry, and every later commit shows
+  failed. Because the mask acts at the commit, up to three crossings before
+  the tag of the frame that reached the threshold can also show failed. Only a
+  write to the link's ``LINK_ERR`` register clears the counter and the mask.
+  Lock and hunt go on while the link is masked.
 
 Frame tagging
   Each frame is tagged with a crossing number. At lock, the tag is the
@@ -257,10 +260,11 @@ Writes
 Reads
   Link j is read in crossing X_r with X_r mod 4 = g, at the SRAM edge that
   ends cycle q of that crossing. The address is the word that holds tag
-  X_r + 5 - d. The read data is captured one cycle later, and moved into the
-  link's unpacking buffer one cycle after that. On that move, bytes 1 to 3
-  of the old word are kept as the previous word, so the buffer holds seven
-  bytes, with the word numbers of both words.
+  X_r + 5 - d. The address is formed in the cycle before that edge, from the
+  delay of that cycle. The read data is captured one cycle later, and moved
+  into the link's unpacking buffer one cycle after that. On that move, bytes 1
+  to 3 of the old word are kept as the previous word, so the buffer holds
+  seven bytes, with the word numbers of both words.
 
 Display
   The frame output register of link L is loaded in the cycle in which
@@ -361,7 +365,10 @@ For each link the engine then records the number of map crossings from K to
 the first later map crossing whose ``map_status`` shows test pattern: 1 to
 254. A link not seen within 254 crossings keeps 255, which means not seen.
 The calibration ends, and ``STATUS.CAL_BUSY`` falls, when every link has been
-seen or 254 crossings have passed.
+seen or 254 crossings have passed. ``STATUS.CAL_BUSY`` falls at the end of
+the ``map_strobe`` cycle of crossing K + 254, or two cycles after the end of
+the ``map_strobe`` cycle of the map in which the last link is seen. A start in
+a later cycle is taken.
 
 The recorded number is the round trip to the front-end chip plus the link's
 programmed delay. Software then programs the delays so that all links show
@@ -419,11 +426,11 @@ Core reset alone
 AHB reset alone
   The hclk side returns to idle at once (``HREADYOUT`` high, ``HRESP`` OKAY).
   The core domain sees the flag two or three core cycles later and clears its
-  half of the handshake. A register transaction that the core side has
-  already started completes, so a register write is done whole or not at
-  all, and a register never holds a mix of old and new bits. Core registers
-  keep their values. The slave's logic leaves reset at the second hclk edge
-  after ``hresetn`` rises, and a transfer must not start before that edge,
+  half of the handshake. A register transaction that the core side has already
+  started completes, so a register write is done whole or not at all, and a
+  register never holds a mix of old and new bits. Core registers keep their
+  values. The slave's logic leaves reset at the second hclk edge after
+  ``hresetn`` rises, and a transfer must not start before the third edge,
   since the slave cannot see it. The core-in-reset flag comes out of a bus
   reset clear and has seen the pin two cycles later. A transfer taken before
   then waits in its data phase until the flag is valid, and then ends with
@@ -438,9 +445,11 @@ Start-up
   is high from pin cycle r on, the crossing timer, the partitions' window
   counters, crossing counters and aligners all start from 0 in cycle r + 2.
   The timer's phase register then counts from 0 in that cycle as if a strobe
-  had come two cycles earlier. Every link starts hunting, every store starts
-  its fill count, and the map shows no data until the fill count has
-  reached 64.
+  had come two cycles earlier. A strobe in pin cycles r and r + 1 is
+  ignored. Every link starts hunting, every store starts its fill count, and
+  the map shows no data until the fill count has reached 64. A release near
+  a clock edge can reach the synchronisers one cycle apart, and a
+  partition's first data crossing is then 63 or 65.
 
 Minimum length
   Each reset must be held low for at least four hclk cycles (80 ns), which

@@ -194,7 +194,8 @@ def unchecked_crossings(events):
 
 
 def to_pin_crossing(tag, near):
-    base = tag + RESET_CYCLE // 4
+    # partition crossing 1 is the pin crossing that holds the reset release
+    base = tag - 1 + RESET_CYCLE // 4
     return base + 64 * round((near - base) / 64)
 
 

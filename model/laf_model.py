@@ -364,8 +364,11 @@ class Partition:
         self.reset()
 
     def reset(self):
+        # The count is 0 after reset and advances in the first cycle in which the
+        # phase is 0, so on the registered phase the crossing of pin cycle r is
+        # partition crossing 1 (specification, Crossing timing).
         self.window = 0
-        self.crossing = 63
+        self.crossing = 0
         self.registered_phase = 3
         self.threshold = THRESHOLD_RESET
         for store in self.stores:

@@ -308,7 +308,8 @@ def test_drift_gives_one_empty_crossing_or_one_double():
             assert len(empty) == 1 and not skipped, (empty, skipped)
             gaps = [(tag + 1) % 64 for (_, tag, _), (_, next_tag, _) in zip(tags, tags[1:])
                     if (next_tag - tag) % 64 == 2]
-            assert gaps == [(empty[0] - DELAY_RESET) % 64], (gaps, empty)
+            # core_rst_n rises in pin crossing 0, which is partition crossing 1
+            assert gaps == [(empty[0] + 1 - DELAY_RESET) % 64], (gaps, empty)
         else:
             assert not empty and len(skipped) == 1, (empty, skipped)
             doubles = [(number, next_number) for (number, tag, _), (next_number, next_tag, _)
