@@ -43,7 +43,12 @@ export CAP_MARGIN = 15
 # table, which is now fitted to extraction, and the rest from detours and
 # weak gates on long nets that repair left alone at a margin of 0.15 ns.
 export SETUP_SLACK_MARGIN = 0.30
-export HOLD_SLACK_MARGIN = 0.08
+# Scan stitches into the error counters behind clock_split_14 held +0.11 ns
+# on the global routes and -0.022 ns on sign-off's extraction at the fast
+# corner (run 54), since that branch's clock comes later once extracted. A
+# margin of 0.15 covers that loss and buffers about 340 endpoints, most of
+# them scan stitches, against 8 at 0.08.
+export HOLD_SLACK_MARGIN = 0.15
 
 # detailed route, with different nets' vias held clear of the
 # extractor's via merge (flow/lib/cut_spacing.tcl)
