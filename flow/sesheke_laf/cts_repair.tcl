@@ -70,6 +70,16 @@ proc clock_driver {net} {
   return ""
 }
 
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # the tree's own buffers, and the 16x repeaters added below
 proc is_tree_buffer {iterm} {
   expr {$iterm ne "" && [[[$iterm getInst] getMaster] getName] in [concat $::env(CTS_BUF_LIST) sg13g2_buf_16]}
@@ -410,7 +420,8 @@ proc partition_offset {partition corner means insertions} {
 # 20 fF, and the builder put the partitions' registers 0.18 to 0.38 ns
 # behind the top's at the slow corner (trial on run 23's views). A late
 # partition's pin buffer is fed from the net one tree buffer up, one level
-# at a time, while its slow-corner offset is above 50 ps. A buffer left
+# at a time, while its slow-corner offset is above 50 ps and that net has
+# room under the fanout limit. A buffer left
 # without loads goes, and a new feed longer than the reach gets a repeater
 # halfway.
 set raised 0
@@ -423,6 +434,9 @@ foreach partition [insts_of_master link_partition] {
       break
     }
     set parent [[[$driver getInst] findITerm A] getNet]
+    if {[clock_loads $parent] >= $max_fanout} {
+      break
+    }
     $sink disconnect
     $sink connect $parent
     if {[llength [$net getITerms]] == 1} {
@@ -524,16 +538,6 @@ lassign [report_port_registers $port_registers] registers register_means
 # at the slow corner gets delay buffers ahead of its clock pin, one at a
 # time and up to three, and one more than 150 ps late takes its clock from
 # one tree buffer up where that net has room under the fanout limit.
-proc clock_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
 proc register_offset {pin means} {
   sta::worst_slack_cmd max
   set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk slow]
@@ -628,12 +632,15 @@ report_port_registers $port_registers
 # balanced to the mean these paths fell to 45 ps of slack on the global
 # routes in a trial (run 20: 201 ps). Every register that launches an enable,
 # port registers apart, takes its clock from the net one buffer up the tree,
-# about 130 ps earlier. The hold repair below covers its other paths.
+# about 130 ps earlier, where that net has room under the fanout limit. In
+# run 54 the move gave two of the register tree's buffers 13 and 9 loads,
+# against the limit of 8. The hold repair below covers its other paths.
 set gate_pins {}
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
   lappend gate_pins [get_pins [get_full_name $gate]/GATE]
 }
 set launchers 0
+set crowded 0
 foreach pin [get_fanin -to $gate_pins -flat -startpoints_only -trace_arcs enabled] {
   if {[catch {get_cells -of_objects $pin} register] || ![llength $register]
       || [get_property $register ref_name] eq "sg13g2_slgcp_1"
@@ -645,11 +652,17 @@ foreach pin [get_fanin -to $gate_pins -flat -startpoints_only -trace_arcs enable
   if {![is_tree_buffer $driver]} {
     continue
   }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  if {[clock_loads $upper] >= $max_fanout} {
+    incr crowded
+    continue
+  }
   $clock_pin disconnect
-  $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+  $clock_pin connect $upper
   incr launchers
 }
-utl::info FLW 943 "$launchers registers launching clock-gate enables clocked one buffer earlier"
+utl::info FLW 943 "$launchers registers launching clock-gate enables clocked one buffer earlier,\
+  $crowded left where the net above was at the fanout limit"
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # setup, in the functional mode as sign-off times it
@@ -706,6 +719,17 @@ foreach net [[laf_block] getNets] {
   }
 }
 utl::info FLW 992 "[llength $spaced] clock nets longer than [format %.0f [microns $reach_16]] um given twice the spacing: [join $spaced {, }]"
+
+# clock nets over the fanout limit, which sign-off counts on the tree too
+set crowded_nets {}
+foreach net [[laf_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [clock_loads $net] > $max_fanout} {
+    lappend crowded_nets "[$net getName] [clock_loads $net]"
+  }
+}
+if {$crowded_nets ne {}} {
+  utl::warn FLW 994 "[llength $crowded_nets] clock nets over a fanout of $max_fanout: [join $crowded_nets {, }]"
+}
 
 # clock pin slews at the slow corner
 # OpenSTA gives no command that returns a clock's limit, so the constraints'

@@ -29,7 +29,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # legalizer may move far (global_route.tcl). Without it the top missed
 # setup by 2.4 ns on long nets that no stage had repaired (run 14).
 export SKIP_INCREMENTAL_REPAIR = 0
-export POST_GLOBAL_ROUTE_TCL = $(LAF_ROOT)/flow/lib/grt_unhold.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_post.tcl
 # A long net's slew read 21% higher after extraction than on its global
 # route (place8169/A, run 16), so the repair keeps 30% in hand.
 export SLEW_MARGIN = 30

@@ -51,7 +51,7 @@ for {set link 0} {$link < [llength $map_status] / 2} {incr link} {
   lappend map_pins {*}[lrange $map_status [expr {2 * $link}] [expr {2 * $link + 1}]]
 }
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
-set keepout_x0 [expr {$die_x1 - ($die_x1 - $die_x0) / 5.0}]
+set keepout_x0 [snap_down [expr {$die_x1 - ($die_x1 - $die_x0) / 5.0}] 0.005]
 place_pins_along north $map_pins $core_x0 [expr {$keepout_x0 - 20.0}] {Metal2 Metal4}
 
 # clocks, resets, AHB, strobes and scan on the west edge beside the strip

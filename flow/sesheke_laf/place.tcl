@@ -7,8 +7,8 @@ source $::env(LAF_ROOT)/flow/lib/scan.tcl
 # the south rows are for the sample ports' buffers alone.
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set keepout_x0 [expr {$die_x1 - ($die_x1 - $die_x0) / 5.0}]
-set keepout_y0 [expr {$die_y1 - ($die_y1 - $die_y0) / 10.0}]
+set keepout_x0 [snap_down [expr {$die_x1 - ($die_x1 - $die_x0) / 5.0}] 0.005]
+set keepout_y0 [snap_down [expr {$die_y1 - ($die_y1 - $die_y0) / 10.0}] 0.005]
 set band_y0 [lindex [box_of_inst [lindex [insts_of_master link_partition] 0]] 3]
 set band_y1 $band_y0
 foreach row [[laf_block] getRows] {

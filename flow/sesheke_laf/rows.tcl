@@ -4,7 +4,7 @@ cut_rows -halo_width_x 0.0 -halo_width_y 3.78
 # rails that no TopMetal1 strap can reach between the partition's straps and
 # the keep-out, so they end at the keep-out's west edge.
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
-set keepout_x0 [expr {$die_x1 - ($die_x1 - $die_x0) / 5.0}]
+set keepout_x0 [snap_down [expr {$die_x1 - ($die_x1 - $die_x0) / 5.0}] 0.005]
 set row_top [lindex [box_of_inst [lindex [insts_of_master link_partition] 0]] 3]
 foreach row [[laf_block] getRows] {
   lassign [rect_microns [$row getBBox]] x0 y0 x1 y1
