@@ -134,8 +134,8 @@ names = ["htrans[0]"]
 reason = "a transfer starts on htrans[1], since IDLE and BUSY get the same zero-wait OKAY and SEQ is taken like NONSEQ"
 
 # resets at their minimum length in each cycle of a transfer between the clocks,
-# and the reset bypass in test mode
+# the reset bypass in test mode, and transfers taken in the second cycle of an ERROR
 [[extra_bench]]
 top = "top_checks_tb"
 files = ["tests/top_checks_tb.sv"]
-plusargs = ["+test=ahb_reset_sweep", "+test=scan_reset"]
+plusargs = ["+test=ahb_reset_sweep", "+test=scan_reset", "+test=ahb_error_pipeline"]

@@ -9,6 +9,7 @@ module top_checks_tb;
 
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [2:0] SIZE_BYTE = 3'b000;
   localparam logic [2:0] SIZE_WORD = 3'b010;
 
   localparam logic [31:0] ADDRESS_ID = 32'h000;
@@ -16,6 +17,7 @@ module top_checks_tb;
   localparam logic [31:0] ADDRESS_LINKS = 32'h00C;
   localparam logic [31:0] ADDRESS_MASK = 32'h100;
   localparam logic [31:0] ADDRESS_ARRIVAL = 32'h200;
+  localparam logic [31:0] ADDRESS_UNMAPPED = 32'h010;
   localparam logic [31:0] ID_VALUE = 32'h4C41_4631;
 
   // status bits of LINK_CFG follow the links, so they are not compared
@@ -307,6 +309,82 @@ module top_checks_tb;
     transfer(1'b1, address, data, 0, result);
     if (result.error || result.aborted)
       fail($sformatf("%s: write of %h ended with %s", what, address, result.error ? "ERROR" : "reset"));
+  endtask
+
+  // two transfers, the second address phase held through the first data phase
+  task automatic pipelined_pair(input bit first_write, input logic [31:0] first_address, input logic [2:0] first_size,
+                                input bit second_write, input logic [31:0] second_address, input logic [31:0] second_data,
+                                output transfer_t first, output transfer_t second);
+    transfer_t result [2];
+    logic [31:0] address [2] = '{first_address, second_address};
+    bit write [2] = '{first_write, second_write};
+    logic [31:0] data [2] = '{32'hDEAD_BEEF, second_data};
+
+    if (hclk)
+      @(negedge hclk);
+    hsel = 1'b1;
+    haddr = first_address;
+    htrans = TRANS_NONSEQ;
+    hwrite = first_write;
+    hsize = first_size;
+    @(posedge hclk);
+    bus_busy = 1'b1;
+
+    for (int index = 0; index < 2; index++) begin
+      result[index] = '{default: 0};
+      result[index].address_edge = hclk_edges;
+      @(negedge hclk);
+      if (index == 0) begin
+        haddr = second_address;
+        hwrite = second_write;
+        hsize = SIZE_WORD;
+      end else begin
+        hsel = 1'b0;
+        haddr = '0;
+        htrans = TRANS_IDLE;
+        hwrite = 1'b0;
+      end
+      hwdata = write[index] ? data[index] : '0;
+      while (!hreadyout) begin
+        result[index].waits++;
+        if (result[index].waits > 200) begin
+          fail($sformatf("no answer to the pipelined transfer at %h", address[index]));
+          break;
+        end
+        @(negedge hclk);
+      end
+      result[index].error = hresp;
+      result[index].data = hrdata;
+      result[index].end_edge = hclk_edges + 1;
+      @(posedge hclk);
+      if ((write[index] || result[index].error) && result[index].data !== '0)
+        fail($sformatf("hrdata %h on a pipelined write or ERROR at %h", result[index].data, address[index]));
+    end
+    drive_idle();
+    bus_busy = 1'b0;
+    first = result[0];
+    second = result[1];
+  endtask
+
+  // a transfer answered with ERROR and one taken in the second cycle of that ERROR
+  task automatic expect_after_error(input bit first_write, input logic [31:0] first_address, input logic [2:0] first_size,
+                                    input bit second_write, input logic [31:0] second_address, input logic [31:0] second_data,
+                                    input bit second_error, input string what, output transfer_t second);
+    transfer_t first;
+    string got = "OKAY";
+    string expected = "OKAY";
+    pipelined_pair(first_write, first_address, first_size, second_write, second_address, second_data, first, second);
+    if (!first.error)
+      fail($sformatf("%s: first transfer at %h with size %b got OKAY", what, first_address, first_size));
+    if (second.error)
+      got = "ERROR";
+    if (second_error)
+      expected = "ERROR";
+    if (second.error != second_error)
+      fail($sformatf("%s: transfer at %h in the second ERROR cycle got %s after %0d wait cycles, expected %s", what,
+                     second_address, got, second.waits, expected));
+    else if (!second_error && second.waits == 0)
+      fail($sformatf("%s: transfer at %h in the second ERROR cycle answered with no wait state", what, second_address));
   endtask
 
   // bus protocol, sampled between the rising edges
@@ -879,6 +957,52 @@ module top_checks_tb;
     read_expect(threshold_address(3), 32'h0000_2345, 32'hFFFF_FFFF, "test mode");
   endtask
 
+  task automatic run_ahb_error_pipeline();
+    logic [31:0] link_cfg = link_cfg_address(LINKS - 1);
+    logic [31:0] data;
+    transfer_t second;
+    watchdog_ns = 20000.0;
+    boot();
+    write_model(mask_address(0), fresh_data(mask_address(0)), "before the ERROR pairs");
+    write_model(link_cfg, fresh_data(link_cfg), "before the ERROR pairs");
+
+    // size, alignment and map errors, each with a transfer behind it
+    expect_after_error(1'b0, ADDRESS_ID + 2, SIZE_WORD, 1'b0, ADDRESS_ID, '0, 1'b0, "read after an unaligned read", second);
+    if (second.data !== ID_VALUE)
+      fail($sformatf("ID read in the second ERROR cycle reads %h", second.data));
+    expect_after_error(1'b1, ADDRESS_MASK, SIZE_BYTE, 1'b0, ADDRESS_LINKS, '0, 1'b0, "read after a byte write", second);
+    if (second.data !== 32'(LINKS))
+      fail($sformatf("LINKS read in the second ERROR cycle reads %h", second.data));
+
+    data = fresh_data(mask_address(3));
+    expect_after_error(1'b1, ADDRESS_MASK + 1, SIZE_WORD, 1'b1, mask_address(3), data, 1'b0, "write after an unaligned write",
+                       second);
+    model[mask_address(3)] = written_image(mask_address(3), data);
+    read_expect(mask_address(3), model_of(mask_address(3)), 32'hFFFF_FFFF, "MASK[3] written in the second ERROR cycle");
+    read_expect(mask_address(0), model_of(mask_address(0)), 32'hFFFF_FFFF, "MASK[0] after a byte write with a write behind it");
+
+    expect_after_error(1'b1, ADDRESS_MASK + 2, SIZE_WORD, 1'b0, ADDRESS_ID + 1, '0, 1'b1,
+                       "unaligned read after an unaligned write", second);
+    expect_after_error(1'b0, ADDRESS_UNMAPPED, SIZE_WORD, 1'b0, link_cfg, '0, 1'b0, "read after an unmapped read", second);
+    if (!same_image(link_cfg, second.data, model_of(link_cfg)))
+      fail($sformatf("LINK_CFG read in the second ERROR cycle reads %h, expected %h", second.data, model_of(link_cfg)));
+
+    // with the core in reset, both refused
+    wait_until(clear_of_edges(now_ns()));
+    drive_core_rst_n(1'b0);
+    repeat (4) @(negedge hclk);
+    expect_after_error(1'b0, ADDRESS_ID, SIZE_WORD, 1'b0, ADDRESS_LINKS, '0, 1'b1, "read after a read with the core in reset",
+                       second);
+    wait_until(clear_of_edges(now_ns()));
+    drive_core_rst_n(1'b1);
+    reset_model();
+    transfer(1'b0, ADDRESS_ID, '0, core_rise_edge + 4, second);
+    if (second.error)
+      fail("ID read after the core reset ended with ERROR");
+    else if (second.data !== ID_VALUE)
+      fail($sformatf("ID read after the core reset reads %h", second.data));
+  endtask
+
   // watchdog
   initial begin
     #1ns;
@@ -897,6 +1021,7 @@ module top_checks_tb;
     case (test_name)
       "ahb_reset_sweep": run_ahb_reset_sweep();
       "scan_reset": run_scan_reset();
+      "ahb_error_pipeline": run_ahb_error_pipeline();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     repeat (4) @(negedge hclk);
