@@ -3,7 +3,7 @@ Result of make signoff
 
 Written by scripts/signoff_all.sh (make signoff); do not edit.
 
-Commit a1dec23, 2026-12-27 11:45 UTC. Logs in build/signoff_all.
+Commit a2892f6 (with uncommitted changes), 2026-12-28 17:58 UTC. Logs in build/signoff_all.
 
 =================================  ================================================
 step                               result
@@ -11,7 +11,7 @@ step                               result
 sign-off link_partition            SIGNOFF PASS link_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 eco-link_partition                 pass
 clock-report-link_partition        pass
-clock-slew-link_partition          pass
+clock-slew-link_partition          fail, pending
 rc-correlation-link_partition      fail, pending
 stage-margins-link_partition       pass
 scan-shift-link_partition          pass
@@ -23,7 +23,7 @@ eco-sesheke_laf                    pass
 clock-report-sesheke_laf           pass
 clock-slew-sesheke_laf             pass
 flat-timing                        pass
-clock-slew-flat                    pass
+clock-slew-flat                    fail
 rc-correlation-sesheke_laf         fail, pending
 stage-margins-sesheke_laf          pass
 scan-shift-sesheke_laf             pass
