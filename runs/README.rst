@@ -170,6 +170,12 @@ run  level                 stage       WNS (ns)  TNS (ns)  hold      overflow  D
      1.4, third start
 54   top, release 1.4,     global      +0.130    0         +0.078    0         -    -            r54_release_1_4.rst
      third start           route
+55   partition, release    sign-off    +0.245    0         +0.072    -         0    803,186      r55_signoff_defects.rst
+     1.4, defects fixed
+55   top, release 1.4,     sign-off    +0.302    0         +0.070    -         0    275,674      r55_signoff_defects.rst
+     defects fixed
+56   both, locked top      function    -         -         -         -         -    -            r56_error_pipeline_bench.rst
+     bench
 ===  ====================  ==========  ========  ========  ========  ========  ===  ===========  ================================
 
 Run 1 read its slack at global placement. Run 3's slack is that of the flow's
@@ -261,3 +267,9 @@ of the tree's repair step led to a fix of the SRAM channel's clock. Run
 Run 54, the third start, failed the partition's sign-off on hold and SRAM
 pin slew after its ECO's route left markers, and its top stopped at its
 final report.
+Run 55 builds the fixes of run 54's defects on the build folder's
+placement of the partition and passes the sign-off command at both levels.
+It is not a release run from a fresh clone. Run 56 runs the function checks
+of both levels on run 55's netlists with the top bench's locked copy, and
+that bench on the RTL with the fault that keeps ``ahb_slave`` from starting
+a transfer in ``ERROR_LAST``.
